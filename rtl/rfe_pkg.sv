@@ -32,11 +32,21 @@ package rfe_pkg;
   // Tile geometry
   // ----------------------------------------------------------------------
   localparam int STORE_BLOCKS    = 2;
+  localparam int SLOT_BITS       = (STORE_BLOCKS > 1) ? $clog2(STORE_BLOCKS) : 1;
   localparam int MAX_STRIPE_COLS = 256;
   localparam int HALO_BITS       = 40;
   localparam int PIXEL_BITS      = 30;
   localparam int PIX_BEAT_BITS   = 120;
   localparam int TILES           = 8;
+
+  // ----------------------------------------------------------------------
+  // Front end buffering
+  // ----------------------------------------------------------------------
+  localparam int PLANES           = 4;
+  localparam int PLANE_SAMPLES    = 16;
+  localparam int PLANE_FIFO_WORDS = 8;
+  localparam int DESC_FIFO_BLOCKS = 4;
+  localparam int ROW_TAG_BITS     = 4;
 
   // ----------------------------------------------------------------------
   // Scan chains
