@@ -1,0 +1,169 @@
+# ======================================================================
+# Makefile  Bateleur-RFE implementation flow
+# ======================================================================
+
+THREADS ?= 6
+BUILD   := build
+
+export FLOW_HOME ?= /opt/orfs/flow
+export TMPDIR    := /tmp
+export THREADS
+export RFE_LIB_DIR := $(BUILD)/lib
+
+OPENROAD := openroad -exit -no_init
+YOSYS    := yosys -q
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+
+TILE_RTL := $(call design_files,designs/rfe_tile.json)
+TOP_RTL  := $(call design_files,design.json)
+
+COMMON := flow/common.tcl
+
+.PHONY: all tile top clean-tile clean-top check-floorplan early FORCE
+.PHONY: tile-synth tile-scan tile-floorplan tile-pdn tile-place tile-abstract
+.PHONY: top-synth top-scan top-floorplan top-pdn top-place
+
+all: tile top
+
+# ----------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------
+# A stamp holds the digests of a stage's inputs and is rewritten only when
+# they change, so a stage reruns on an edit and not on a touched file.
+define content_stamp
+@mkdir -p $(@D)
+@sha256sum $(filter-out FORCE,$^) > $@.next
+@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
+endef
+
+# Runs one tool into a log and shows the log's end when it fails.
+define run_logged
+@echo "$(notdir $(basename $@)): $(1)"
+@$(2) > $(basename $@).log 2>&1 || (tail -40 $(basename $@).log; exit 1)
+endef
+
+# ----------------------------------------------------------------------
+# Liberty views
+# ----------------------------------------------------------------------
+LIB_NAMES := $(foreach vt,LVT RVT SLVT,$(foreach corner,SS TT FF, \
+  asap7sc7p5t_AO_$(vt)_$(corner)_nldm_211120.lib \
+  asap7sc7p5t_INVBUF_$(vt)_$(corner)_nldm_220122.lib \
+  asap7sc7p5t_OA_$(vt)_$(corner)_nldm_211120.lib \
+  asap7sc7p5t_SIMPLE_$(vt)_$(corner)_nldm_211120.lib \
+  asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+LIBS := $(addprefix $(RFE_LIB_DIR)/,$(LIB_NAMES))
+
+$(RFE_LIB_DIR)/%.lib:
+	@mkdir -p $(@D)
+	@if [ -f $(PLATFORM)/lib/NLDM/$*.lib.gz ]; then zcat $(PLATFORM)/lib/NLDM/$*.lib.gz > $@; \
+	else cp $(PLATFORM)/lib/NLDM/$*.lib $@; fi
+
+# ----------------------------------------------------------------------
+# Tile
+# ----------------------------------------------------------------------
+T             := $(BUILD)/tile
+TILE_SETTINGS := flow/config/rfe_tile.tcl
+TILE_ENV      := RFE_SETTINGS=$(TILE_SETTINGS)
+
+tile: tile-place tile-abstract
+tile-synth:     $(T)/1_synth.v
+tile-scan:      $(T)/2_scan.odb
+tile-floorplan: $(T)/3_floorplan.odb
+tile-pdn:       $(T)/4_pdn.odb
+tile-place:     $(T)/5_place.odb
+tile-abstract:  $(T)/rfe_tile.lef $(T)/rfe_tile_SS.lib $(T)/rfe_tile_TT.lib $(T)/rfe_tile_FF.lib
+
+$(T)/1_synth.stamp: $(TILE_RTL) designs/rfe_tile.json flow/synth.tcl $(TILE_SETTINGS) FORCE
+	$(content_stamp)
+$(T)/1_synth.v: $(T)/1_synth.stamp | $(LIBS)
+	$(call run_logged,yosys,$(TILE_ENV) RFE_FILES="$(TILE_RTL)" RFE_OUT=$@ $(YOSYS) -c flow/synth.tcl)
+
+$(T)/2_scan.stamp: $(T)/1_synth.v flow/scan.tcl $(COMMON) $(TILE_SETTINGS) constraints/rfe_tile.sdc FORCE
+	$(content_stamp)
+$(T)/2_scan.odb: $(T)/2_scan.stamp
+	$(call run_logged,openroad,$(TILE_ENV) RFE_NETLIST=$< RFE_OUT=$@ $(OPENROAD) flow/scan.tcl)
+
+$(T)/3_floorplan.stamp: $(T)/2_scan.odb flow/floorplan_tile.tcl $(COMMON) $(TILE_SETTINGS) FORCE
+	$(content_stamp)
+$(T)/3_floorplan.odb: $(T)/3_floorplan.stamp
+	$(call run_logged,openroad,$(TILE_ENV) RFE_IN=$(T)/2_scan.odb RFE_OUT=$@ $(OPENROAD) flow/floorplan_tile.tcl)
+
+$(T)/4_pdn.stamp: $(T)/3_floorplan.odb flow/pdn_tile.tcl $(COMMON) $(TILE_SETTINGS) FORCE
+	$(content_stamp)
+$(T)/4_pdn.odb: $(T)/4_pdn.stamp
+	$(call run_logged,openroad,$(TILE_ENV) RFE_IN=$(T)/3_floorplan.odb RFE_OUT=$@ $(OPENROAD) flow/pdn_tile.tcl)
+
+$(T)/5_place.stamp: $(T)/4_pdn.odb flow/place.tcl $(COMMON) $(TILE_SETTINGS) constraints/rfe_tile.sdc FORCE
+	$(content_stamp)
+$(T)/5_place.odb: $(T)/5_place.stamp
+	$(call run_logged,openroad,$(TILE_ENV) RFE_IN=$(T)/4_pdn.odb RFE_OUT=$@ $(OPENROAD) flow/place.tcl)
+
+# Each corner's view is written in a session of its own, so that no view
+# takes another corner's clock-to-output.
+$(T)/abstract.stamp: $(T)/5_place.odb flow/abstract.tcl $(COMMON) $(TILE_SETTINGS) constraints/rfe_tile.sdc FORCE
+	$(content_stamp)
+$(T)/rfe_tile.lef $(T)/rfe_tile_SS.lib &: $(T)/abstract.stamp
+	$(call run_logged,openroad,$(TILE_ENV) RFE_IN=$(T)/5_place.odb RFE_CORNER=SS RFE_LEF=$(T)/rfe_tile.lef RFE_OUT=$(T)/rfe_tile_SS.lib $(OPENROAD) flow/abstract.tcl)
+$(T)/rfe_tile_%.lib: $(T)/abstract.stamp
+	$(call run_logged,openroad,$(TILE_ENV) RFE_IN=$(T)/5_place.odb RFE_CORNER=$* RFE_OUT=$@ $(OPENROAD) flow/abstract.tcl)
+
+clean-tile:
+	rm -rf $(T)
+
+# ----------------------------------------------------------------------
+# Top
+# ----------------------------------------------------------------------
+P            := $(BUILD)/top
+TOP_SETTINGS := flow/config/rfe_top.tcl
+TOP_ENV      := RFE_SETTINGS=$(TOP_SETTINGS)
+TILE_VIEWS   := $(T)/rfe_tile.lef $(T)/rfe_tile_SS.lib
+
+top: top-place
+top-synth:     $(P)/1_synth.v
+top-scan:      $(P)/2_scan.odb
+top-floorplan: $(P)/3_floorplan.odb
+top-pdn:       $(P)/4_pdn.odb
+top-place:     $(P)/5_place.odb
+
+$(P)/1_synth.stamp: $(TOP_RTL) design.json flow/synth.tcl $(TOP_SETTINGS) FORCE
+	$(content_stamp)
+$(P)/1_synth.v: $(P)/1_synth.stamp | $(LIBS)
+	$(call run_logged,yosys,$(TOP_ENV) RFE_FILES="$(TOP_RTL)" RFE_OUT=$@ $(YOSYS) -c flow/synth.tcl)
+
+$(P)/2_scan.stamp: $(P)/1_synth.v $(TILE_VIEWS) flow/scan.tcl $(COMMON) $(TOP_SETTINGS) constraints/rfe_top.sdc FORCE
+	$(content_stamp)
+$(P)/2_scan.odb: $(P)/2_scan.stamp
+	$(call run_logged,openroad,$(TOP_ENV) RFE_NETLIST=$< RFE_OUT=$@ $(OPENROAD) flow/scan.tcl)
+
+$(P)/3_floorplan.stamp: $(P)/2_scan.odb flow/floorplan_top.tcl $(COMMON) $(TOP_SETTINGS) FORCE
+	$(content_stamp)
+$(P)/3_floorplan.odb: $(P)/3_floorplan.stamp
+	$(call run_logged,openroad,$(TOP_ENV) RFE_IN=$(P)/2_scan.odb RFE_OUT=$@ $(OPENROAD) flow/floorplan_top.tcl)
+
+$(P)/4_pdn.stamp: $(P)/3_floorplan.odb flow/pdn_top.tcl $(COMMON) $(TOP_SETTINGS) FORCE
+	$(content_stamp)
+$(P)/4_pdn.odb: $(P)/4_pdn.stamp
+	$(call run_logged,openroad,$(TOP_ENV) RFE_IN=$(P)/3_floorplan.odb RFE_OUT=$@ $(OPENROAD) flow/pdn_top.tcl)
+
+$(P)/5_place.stamp: $(P)/4_pdn.odb flow/place.tcl $(COMMON) $(TOP_SETTINGS) constraints/rfe_top.sdc FORCE
+	$(content_stamp)
+$(P)/5_place.odb: $(P)/5_place.stamp
+	$(call run_logged,openroad,$(TOP_ENV) RFE_IN=$(P)/4_pdn.odb RFE_OUT=$@ $(OPENROAD) flow/place.tcl)
+
+clean-top:
+	rm -rf $(P)
+
+# ----------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------
+check-floorplan: $(T)/5_place.odb $(P)/5_place.odb
+	openroad -exit -no_init -python scripts/check_floorplan.py tile $(T)/5_place.odb $(TILE_SETTINGS)
+	openroad -exit -no_init -python scripts/check_floorplan.py top $(P)/5_place.odb $(TOP_SETTINGS)
+
+early: $(T)/5_place.odb $(P)/5_place.odb
+	signoff run signoff/rfe_tile.toml --early $(T)/5_place.odb
+	signoff run signoff/rfe_top.toml --early $(P)/5_place.odb
+
+FORCE:

@@ -1,0 +1,145 @@
+# ======================================================================
+# rfe_top.sdc  Top constraints, func and shift modes
+# ======================================================================
+
+if {[info exists ::SIGNOFF_MODE]} {
+  set mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+} else {
+  set mode func
+}
+if {$mode ni {func shift}} {
+  error "rfe_top.sdc: unknown mode $mode"
+}
+
+# ----------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------
+if {$mode eq "func"} {
+  set core_period 1000
+} else {
+  set core_period 10000
+}
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# ----------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------
+# Functional capture: scan shift, the tile gates' test enable and the
+# reset synchronizer bypass are off.
+if {$mode eq "func"} {
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+}
+# Scan shift: every scan flop takes SI, clock gates are held open and the
+# reset ports reach the flops through the synchronizer bypass.
+if {$mode eq "shift"} {
+  set_case_analysis 1 [get_ports scan_en]
+  set_case_analysis 1 [get_ports test_mode]
+}
+
+# ----------------------------------------------------------------------
+# Drivers and loads
+# ----------------------------------------------------------------------
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# ----------------------------------------------------------------------
+# Derates
+# ----------------------------------------------------------------------
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -net_delay  1.05
+
+# ----------------------------------------------------------------------
+# Stream interfaces (core_clk)
+# ----------------------------------------------------------------------
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+
+set stream_inputs  [get_ports {s_axis_tdata s_axis_tkeep s_axis_tvalid s_axis_tlast s_axis_tdest}]
+set stream_ready   [get_ports s_axis_tready]
+set output_streams [get_ports {m_axis_tdata m_axis_tvalid m_axis_tlast}]
+set output_ready   [get_ports m_axis_tready]
+
+if {$mode eq "func"} {
+  set stream_input_delay 500
+  set port_delay         550
+} else {
+  set stream_input_delay 4000
+  set port_delay         4000
+}
+set_input_delay  {*}$core_outside -max $stream_input_delay $stream_inputs
+set_input_delay  {*}$core_outside -min 0                   $stream_inputs
+set_output_delay {*}$core_outside -max $port_delay         $stream_ready
+set_output_delay {*}$core_outside -min 0                   $stream_ready
+set_output_delay {*}$core_outside -max $port_delay         $output_streams
+set_output_delay {*}$core_outside -min 0                   $output_streams
+set_input_delay  {*}$core_outside -max $port_delay         $output_ready
+set_input_delay  {*}$core_outside -min 0                   $output_ready
+
+# ----------------------------------------------------------------------
+# Scan (core_clk)
+# ----------------------------------------------------------------------
+set scan_inputs  [get_ports {scan_en test_mode scan_in}]
+set scan_outputs [get_ports scan_out]
+
+set_input_delay  {*}$core_outside -max $port_delay $scan_inputs
+set_input_delay  {*}$core_outside -min 0           $scan_inputs
+set_output_delay {*}$core_outside -max $port_delay $scan_outputs
+set_output_delay {*}$core_outside -min 0           $scan_outputs
+
+# ----------------------------------------------------------------------
+# Ring interface (ring_clk)
+# ----------------------------------------------------------------------
+# The ring ports keep the tile's ring budget of 4 ns in both modes.
+set ring_outside [at_mean_arrival ring_clk]
+
+set ring_inputs  [get_ports {ring_in_data ring_in_valid}]
+set ring_outputs [get_ports {ring_out_data ring_out_valid}]
+
+set_input_delay  {*}$ring_outside -max 4000 $ring_inputs
+set_input_delay  {*}$ring_outside -min 0    $ring_inputs
+set_output_delay {*}$ring_outside -max 4000 $ring_outputs
+set_output_delay {*}$ring_outside -min 0    $ring_outputs
+
+# ----------------------------------------------------------------------
+# Resets
+# ----------------------------------------------------------------------
+# In func the reset ports assert asynchronously and are released through
+# the two-stage synchronizers, so the port is bounded to one core_clk
+# period without a hold check. In shift the synchronizers are bypassed
+# and each reset port is an ordinary input of its own clock.
+if {$mode eq "func"} {
+  set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
+  # An asynchronous assertion has no hold relation to either clock.
+  set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
+} else {
+  set_input_delay {*}$core_outside -max 4000 [get_ports core_rst_n]
+  set_input_delay {*}$core_outside -min 0    [get_ports core_rst_n]
+  set_input_delay {*}$ring_outside -max 4000 [get_ports ring_rst_n]
+  set_input_delay {*}$ring_outside -min 0    [get_ports ring_rst_n]
+}
+
+# ----------------------------------------------------------------------
+# Ring and core crossings
+# ----------------------------------------------------------------------
+# The clocks are asynchronous. Configuration and status cross as held
+# buses behind toggle synchronizers, so each path is bounded to one
+# core_clk period of 1000 ps (launch to capture, without clock latency)
+# and has no hold check.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+# No hold relation exists between asynchronous clocks.
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]

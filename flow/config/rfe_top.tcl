@@ -1,0 +1,84 @@
+# ======================================================================
+# rfe_top.tcl  Top flow settings by stage
+# ======================================================================
+
+set design               rfe_top
+set sdc                  constraints/rfe_top.sdc
+
+# ----------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------
+set vt_list              {LVT RVT SLVT}
+set slvt_max_share       0.32
+set dont_use             {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set clock_gate_cell      ICGx1_ASAP7_75t_L
+set clock_gate_min_flops 4
+set blackboxes           {rfe_tile}
+set macros               {fakeram_256x128 fakeram7_256x32}
+set blocks {
+  {name rfe_tile lef build/tile/rfe_tile.lef lib_SS build/tile/rfe_tile_SS.lib
+   lib_TT build/tile/rfe_tile_TT.lib lib_FF build/tile/rfe_tile_FF.lib}
+}
+
+# ----------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------
+set scan_chains          {core_clk 5 ring_clk 1}
+set scan_chain_max       1200
+
+# ----------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------
+set core_margin          1.08
+set tile_channel_max     12.0
+set tile_channel_min     6.0
+set tile_grid            2.16
+set block_halo           2.0
+set macro_channel        4.0
+set spine_centre_width   40.0
+set south_band           12.0
+set north_band           16.0
+set tile_west            {0 1 2 3}
+set tile_east            {4 5 6 7}
+set tile_west_orient     R0
+set tile_east_orient     MY
+set macro_west_orient    MY
+set macro_east_orient    R0
+set south_layers         {M5 M7}
+set north_layers         {M5 M7}
+set south_pins {
+  scan_in scan_en test_mode
+  core_clk core_rst_n
+  s_axis_tdata s_axis_tkeep s_axis_tvalid s_axis_tlast s_axis_tdest s_axis_tready
+  ring_clk ring_rst_n
+  ring_in_data ring_in_valid ring_out_data ring_out_valid
+  scan_out
+}
+set north_pins {
+  m_axis_tdata[127:0]    m_axis_tvalid[0] m_axis_tready[0] m_axis_tlast[0]
+  m_axis_tdata[255:128]  m_axis_tvalid[1] m_axis_tready[1] m_axis_tlast[1]
+  m_axis_tdata[383:256]  m_axis_tvalid[2] m_axis_tready[2] m_axis_tlast[2]
+  m_axis_tdata[511:384]  m_axis_tvalid[3] m_axis_tready[3] m_axis_tlast[3]
+  m_axis_tdata[639:512]  m_axis_tvalid[4] m_axis_tready[4] m_axis_tlast[4]
+  m_axis_tdata[767:640]  m_axis_tvalid[5] m_axis_tready[5] m_axis_tlast[5]
+  m_axis_tdata[895:768]  m_axis_tvalid[6] m_axis_tready[6] m_axis_tlast[6]
+  m_axis_tdata[1023:896] m_axis_tvalid[7] m_axis_tready[7] m_axis_tlast[7]
+}
+set min_routing_layer    M2
+set max_routing_layer    M7
+set tap_distance         25
+
+# ----------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------
+set rail_layers          {M1 M2}
+set strap_layers         {M5 M6 M7}
+set bump_layers          {M8 M9}
+set bump_pitch           50.0
+
+# ----------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------
+set place_density        0.55
+set place_repair_timing  0
+set slack_target         -50

@@ -1,0 +1,74 @@
+# ======================================================================
+# place.tcl  Placement, design repair and timing at SS
+# ======================================================================
+
+source flow/common.tcl
+load_stage
+read_constraints func
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+set_dont_use [get_lib_cells $dont_use]
+
+# ----------------------------------------------------------------------
+# Placement and repair
+# ----------------------------------------------------------------------
+global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+estimate_parasitics -placement
+
+buffer_ports
+repair_design
+if {$place_repair_timing} {
+  repair_timing -setup -skip_pin_swap -repair_tns 100
+}
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------
+set report_file [file rootname $::env(RFE_OUT)].rpt
+set worst [sta::worst_slack_cmd max]
+set total [sta::total_negative_slack_cmd max]
+set hold  [sta::worst_slack_cmd min]
+
+set block [ord::get_db_block]
+set cells 0
+set slvt  0
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
+    continue
+  }
+  incr cells
+  if {[string match *_SL [$master getName]]} {
+    incr slvt
+  }
+  set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+set core [$block getCoreArea]
+set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+
+set channel [open $report_file w]
+puts $channel [format "worst_slack_ps     %.1f" [expr {$worst * 1e12}]]
+puts $channel [format "tns_ps             %.1f" [expr {$total * 1e12}]]
+puts $channel [format "hold_slack_ps      %.1f" [expr {$hold * 1e12}]]
+puts $channel [format "placed_cells       %d"   $cells]
+puts $channel [format "slvt_share         %.3f" [expr {double($slvt) / max(1, $cells)}]]
+puts $channel [format "cell_area_um2      %.1f" $cell_area]
+puts $channel [format "core_area_um2      %.1f" $core_area]
+close $channel
+
+report_checks -path_delay max -group_path_count 30 -format end > [file rootname $::env(RFE_OUT)].ends.rpt
+report_checks -path_delay max -group_path_count 30 -unique_paths_to_endpoint -format summary \
+  > [file rootname $::env(RFE_OUT)].paths.rpt
+report_checks -path_delay max -fields {fanout cap slew input_pins} -digits 1 \
+  > [file rootname $::env(RFE_OUT)].worst.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators \
+  > [file rootname $::env(RFE_OUT)].electrical.rpt
+
+puts [exec cat $report_file]
+save_stage
