@@ -47,7 +47,8 @@ Pixel beat                     120 bits    four RGB pixels of 30 bits
 
 The frame is cut into eight vertical stripes. Tile ``t`` receives the block
 columns ``(W-1)t`` to ``(W-1)t + W-1``, so neighbouring tiles both receive one
-shared column. Blocks of a stripe arrive in raster order: a whole block row of
+shared column. Where the enabled tiles have different widths, a tile's first
+column is the sum of ``W - 1`` over the enabled tiles before it. Blocks of a stripe arrive in raster order: a whole block row of
 the stripe, then the next. The stripe width ``W`` is a register of each tile
 (``STRIPE_COLS``, section 7.3). It is 256 for the full frame, and 241 and 240
 on tiles 0 and 1 for 4K video (480 block columns).
@@ -60,7 +61,12 @@ bit-packed without gaps, and padded with zeros to a whole 64-bit word. Bit
 ``n`` of a block is bit ``n mod 64`` of its tile beat ``n div 64``. Beat 0 is
 the header. The R codes start at block bit 64, the Gr codes at
 ``64 + LEN_R``, and so on. A block occupies
-``ceil((64 + LEN_R + LEN_GR + LEN_GB + LEN_B) / 64)`` beats, at most 25.
+``ceil((64 + LEN_R + LEN_GR + LEN_GB + LEN_B) / 64)`` beats, at most 25 by
+the header limits. Valid codes stay shorter, because the context raises ``k``
+to 7 within two samples of a large residual and a codeword at ``k = 7`` has at
+most 15 bits. The longest valid block found by search has 1,312 bits (21
+beats) with every ``K`` forced to 0. The tile is sized for 25 beats all the
+same, since a header may claim them.
 
 Blocks of one tile follow each other without gaps, so a link beat can hold the
 end of one block and the start of the next. TLAST on the link, and
@@ -389,7 +395,22 @@ the halo links and the output, so an aborted row still ends with
 the failing row tag are replaced, so a length error found after the next row
 has started leaves that row intact. The block in which a length error is found
 is emitted as decoded. Beats past the ``W``-th block of a row are discarded
-up to ``blk_in_last``. ``ROWS_ABORTED`` counts aborted rows.
+up to ``blk_in_last``.
+
+The following rules complete the error handling.
+
+* Only the first error of a row sets a sticky bit. The failing block is
+  completed from its own header before the discard starts.
+* A row that ends with ``blk_in_last`` inside a block is a row error, and that
+  block is substituted.
+* A long row counts in ``ROWS_ABORTED`` although nothing is substituted.
+* A substituted block takes ``FIRST_ROW`` from the valid header of block 0 of
+  its row (0 if that block is substituted too), and ``FIRST_COL`` or
+  ``LAST_COL`` from the last valid header seen at block 0 or block ``W - 1``.
+  An aborted row's output therefore has the shape of a good row's.
+* A wrong length that changes the block's beat count misaligns the parser, so
+  the following headers usually fail too. Which sticky bits are set then
+  depends on timing, and only the substitution of the row is specified. ``ROWS_ABORTED`` counts aborted rows.
 
 6. Top
 ======
