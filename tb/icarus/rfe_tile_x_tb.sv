@@ -1,0 +1,210 @@
+// ======================================================================
+// rfe_tile_x_tb.sv  Four-state check of tile control outputs
+// ======================================================================
+
+`timescale 1ns/1ps
+
+module rfe_tile_x_tb;
+
+  import rfe_pkg::*;
+
+  // ----------------------------------------------------------------------
+  // Settings
+  // ----------------------------------------------------------------------
+  localparam real CORE_PERIOD_NS    = 1.0;
+  localparam real RING_PERIOD_NS    = 10.0;
+  localparam real RING_PHASE_NS     = 3.37;
+  localparam int  CORE_RESET_CYCLES = 16;
+  localparam int  RING_RESET_CYCLES = 8;
+  localparam int  RUN_CYCLES        = 3000;
+  localparam int  MAX_BEATS         = 4096;
+
+  // ----------------------------------------------------------------------
+  // Clocks and resets
+  // ----------------------------------------------------------------------
+  logic core_clk   = 1'b0;
+  logic ring_clk   = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic ring_rst_n = 1'b0;
+  logic core_check = 1'b0;
+  logic ring_check = 1'b0;
+
+  always #(CORE_PERIOD_NS / 2.0) core_clk = ~core_clk;
+
+  initial begin
+    #(RING_PHASE_NS);
+    forever #(RING_PERIOD_NS / 2.0) ring_clk = ~ring_clk;
+  end
+
+  // ----------------------------------------------------------------------
+  // Tile
+  // ----------------------------------------------------------------------
+  logic [7:0]                  ring_in_data = 8'h00;
+  logic                        ring_in_valid = 1'b0;
+  logic [63:0]                 blk_in_data;
+  logic                        blk_in_valid;
+  logic                        blk_in_last;
+  wire                         blk_in_ready;
+  wire                         halo_rd_ready;
+  wire                         halo_rd_restart;
+  wire  [39:0]                 halo_wr_data;
+  wire                         halo_wr_valid;
+  wire                         halo_wr_last;
+  wire  [119:0]                pix_out_data;
+  wire                         pix_out_valid;
+  wire                         pix_out_last;
+  wire                         tile_idle;
+  wire  [TILE_SCAN_CHAINS-1:0] scan_out;
+  wire  [7:0]                  ring_out_data;
+  wire                         ring_out_valid;
+
+  rfe_tile dut (
+    .ring_in_data    (ring_in_data),
+    .ring_in_valid   (ring_in_valid),
+    .blk_in_data     (blk_in_data),
+    .blk_in_valid    (blk_in_valid),
+    .blk_in_last     (blk_in_last),
+    .blk_in_ready    (blk_in_ready),
+    .core_clk        (core_clk),
+    .core_rst_n      (core_rst_n),
+    .ring_clk        (ring_clk),
+    .ring_rst_n      (ring_rst_n),
+    .halo_rd_data    (40'h0_1234_5678),
+    .halo_rd_valid   (1'b1),
+    .halo_rd_ready   (halo_rd_ready),
+    .halo_rd_restart (halo_rd_restart),
+    .halo_wr_data    (halo_wr_data),
+    .halo_wr_valid   (halo_wr_valid),
+    .halo_wr_last    (halo_wr_last),
+    .halo_wr_ready   (1'b1),
+    .pix_out_data    (pix_out_data),
+    .pix_out_valid   (pix_out_valid),
+    .pix_out_last    (pix_out_last),
+    .pix_out_ready   (1'b1),
+    .tile_idle       (tile_idle),
+    .scan_en         (1'b0),
+    .test_mode       (1'b0),
+    .scan_in         ({TILE_SCAN_CHAINS{1'b0}}),
+    .scan_out        (scan_out),
+    .ring_out_data   (ring_out_data),
+    .ring_out_valid  (ring_out_valid)
+  );
+
+  // ----------------------------------------------------------------------
+  // Block stream
+  // ----------------------------------------------------------------------
+  logic [67:0] beats [MAX_BEATS];
+  integer      beat_count;
+  integer      beat_index;
+
+  initial begin
+    for (beat_count = 0; beat_count < MAX_BEATS; beat_count = beat_count + 1) begin
+      beats[beat_count] = {68{1'b1}};
+    end
+    $readmemh("tests/cases/tile_small/blk_in.hex", beats);
+    beat_count = 0;
+    while (beat_count < MAX_BEATS && beats[beat_count][67:64] <= 4'd1) begin
+      beat_count = beat_count + 1;
+    end
+    if (beat_count == 0) begin
+      $display("FAIL tests/cases/tile_small/blk_in.hex is missing or empty");
+      $fatal(1);
+    end
+  end
+
+  initial beat_index = 0;
+
+  always @(*) begin
+    blk_in_valid = core_rst_n && beat_index < beat_count;
+    blk_in_data  = beats[beat_index][63:0];
+    blk_in_last  = beats[beat_index][64];
+  end
+
+  always @(posedge core_clk) begin
+    if (blk_in_valid && blk_in_ready === 1'b1) begin
+      beat_index <= beat_index + 1;
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Checks
+  // ----------------------------------------------------------------------
+  integer unknown_count = 0;
+
+  always @(posedge core_clk) begin
+    if (core_check && ^{blk_in_ready, halo_rd_ready, halo_rd_restart, halo_wr_valid, halo_wr_last,
+                        pix_out_valid, pix_out_last, tile_idle} === 1'bx) begin
+      unknown_count = unknown_count + 1;
+      if (unknown_count <= 10) begin
+        $display("unknown at %0t ns: blk_in_ready %b halo_rd_ready %b halo_rd_restart %b halo_wr_valid %b halo_wr_last %b pix_out_valid %b pix_out_last %b tile_idle %b",
+                 $time, blk_in_ready, halo_rd_ready, halo_rd_restart, halo_wr_valid, halo_wr_last,
+                 pix_out_valid, pix_out_last, tile_idle);
+      end
+    end
+  end
+
+  always @(posedge ring_clk) begin
+    if (ring_check && ^ring_out_valid === 1'bx) begin
+      unknown_count = unknown_count + 1;
+      if (unknown_count <= 10) begin
+        $display("unknown at %0t ns: ring_out_valid %b", $time, ring_out_valid);
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Sequence
+  // ----------------------------------------------------------------------
+  task ring_byte(input [7:0] value);
+    begin
+      @(negedge ring_clk);
+      ring_in_valid = 1'b1;
+      ring_in_data  = value;
+    end
+  endtask
+
+  initial begin
+    // Each reset is held for its minimum length from time zero
+    fork
+      begin
+        repeat (CORE_RESET_CYCLES) @(posedge core_clk);
+        @(negedge core_clk);
+        core_rst_n = 1'b1;
+        core_check = 1'b1;
+      end
+      begin
+        repeat (RING_RESET_CYCLES) @(posedge ring_clk);
+        @(negedge ring_clk);
+        ring_rst_n = 1'b1;
+        ring_check = 1'b1;
+      end
+    join
+
+    // STRIPE_COLS write and STATUS read on the ring
+    ring_byte(8'h40);
+    ring_byte(8'h00);
+    ring_byte(8'h04);
+    ring_byte(8'h00);
+    ring_byte(8'h00);
+    ring_byte(8'h00);
+    ring_byte(8'h80);
+    ring_byte(8'h01);
+    ring_byte(8'h00);
+    ring_byte(8'h00);
+    ring_byte(8'h00);
+    ring_byte(8'h00);
+    @(negedge ring_clk);
+    ring_in_valid = 1'b0;
+
+    repeat (RUN_CYCLES) @(posedge core_clk);
+
+    if (unknown_count == 0 && beat_index > 0) begin
+      $display("PASS %0d input beats taken, no unknown control output", beat_index);
+      $finish;
+    end else begin
+      $display("FAIL %0d unknown control outputs, %0d input beats taken", unknown_count, beat_index);
+      $fatal(1);
+    end
+  end
+
+endmodule
