@@ -21,7 +21,7 @@ TOP_RTL  := $(call design_files,design.json)
 
 COMMON := flow/common.tcl
 
-.PHONY: all tile top clean-tile clean-top check-floorplan early FORCE
+.PHONY: all tile top clean-tile clean-top check-floorplan early ci FORCE
 .PHONY: tile-synth tile-scan tile-floorplan tile-pdn tile-place tile-abstract
 .PHONY: top-synth top-scan top-floorplan top-pdn top-place
 
@@ -158,12 +158,30 @@ clean-top:
 # ----------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------
-check-floorplan: $(T)/5_place.odb $(P)/5_place.odb
-	openroad -exit -no_init -python scripts/check_floorplan.py tile $(T)/5_place.odb $(TILE_SETTINGS)
-	openroad -exit -no_init -python scripts/check_floorplan.py top $(P)/5_place.odb $(TOP_SETTINGS)
+# The check must also reject a settings file with a wrong pin order and
+# layer, so a check that cannot fail does not pass unseen.
+check-floorplan: $(T)/5_place.odb $(P)/4_pdn.odb
+	openroad -exit -no_init -python scripts/check_floorplan.py tile $(T)/5_place.odb $(TILE_SETTINGS) $(T)/2_scan.json
+	openroad -exit -no_init -python scripts/check_floorplan.py top $(P)/4_pdn.odb $(TOP_SETTINGS)
+	@if openroad -exit -no_init -python scripts/check_floorplan.py tile $(T)/5_place.odb \
+	    tests/cases/floorplan_bad_settings.tcl $(T)/2_scan.json > $(T)/check_bad.log 2>&1; then \
+	  echo "check_floorplan.py passed a bad settings file"; exit 1; \
+	else grep -q "FAIL  pin_order" $(T)/check_bad.log && grep -q "FAIL  routing layers end at M6" $(T)/check_bad.log \
+	  || (cat $(T)/check_bad.log; exit 1); echo "check_floorplan.py rejects tests/cases/floorplan_bad_settings.tcl"; fi
 
-early: $(T)/5_place.odb $(P)/5_place.odb
+early: $(T)/5_place.odb $(P)/1_synth.v
 	signoff run signoff/rfe_tile.toml --early $(T)/5_place.odb
-	signoff run signoff/rfe_top.toml --early $(P)/5_place.odb
+	signoff run signoff/rfe_top.toml --early $(P)/1_synth.v
+
+# ----------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------
+ci:
+	python3 -m pytest -q tests
+	signoff run signoff/rfe_tile.toml --only lock,design,bench
+	signoff run signoff/rfe_top.toml --only lock,design,bench
+	$(MAKE) tile-place tile-abstract top-pdn
+	$(MAKE) check-floorplan
+	$(MAKE) early
 
 FORCE:

@@ -90,7 +90,7 @@ proc dbu {microns} {
 # ----------------------------------------------------------------------
 # Places the bits of each port in order along one die edge, from south
 # to north or west to east, bit 0 first, spread evenly over the span
-# from low to high (um). Pins sit on the tracks of the first layer while
+# from low to high (um). A port may be given as one bit or a bit range. Pins sit on the tracks of the first layer while
 # every pin gets two tracks, and alternate between both layers otherwise.
 proc place_edge_pins {edge ports layers low high} {
   suppress_message PPL 70
@@ -99,6 +99,16 @@ proc place_edge_pins {edge ports layers low high} {
 
   set bits {}
   foreach port $ports {
+    if {[regexp {^(\w+)\[(\d+):(\d+)\]$} $port -> base high_bit low_bit]} {
+      for {set bit $low_bit} {$bit <= $high_bit} {incr bit} {
+        lappend bits "$base\[$bit\]"
+      }
+      continue
+    }
+    if {[regexp {^\w+\[\d+\]$} $port]} {
+      lappend bits $port
+      continue
+    }
     set members {}
     foreach bterm [$block getBTerms] {
       set name [$bterm getName]
@@ -113,6 +123,11 @@ proc place_edge_pins {edge ports layers low high} {
     }
     foreach member [lsort -integer -index 0 $members] {
       lappend bits [lindex $member 1]
+    }
+  }
+  foreach bit $bits {
+    if {[$block findBTerm $bit] eq "NULL"} {
+      error "place_edge_pins: no port $bit"
     }
   }
 
@@ -182,4 +197,24 @@ proc nearest_track {tracks wanted} {
     return $low_track
   }
   return $high_track
+}
+
+# ----------------------------------------------------------------------
+# Supply pins
+# ----------------------------------------------------------------------
+proc check_supply_pins {} {
+  set unconnected 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        puts "Unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+        incr unconnected
+      }
+    }
+  }
+  if {$unconnected > 0} {
+    error "$unconnected supply pins are unconnected"
+  }
+  check_power_grid -net VDD
+  check_power_grid -net VSS
 }

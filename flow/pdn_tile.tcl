@@ -25,7 +25,6 @@ add_pdn_connect -grid tile -layers {M2 M5}
 add_pdn_connect -grid tile -layers {M5 M6}
 pdngen
 
-check_power_grid -net VDD
-check_power_grid -net VSS
+check_supply_pins
 
 save_stage

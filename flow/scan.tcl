@@ -57,17 +57,17 @@ puts "Synthesized cells: $synth_counts"
 # ----------------------------------------------------------------------
 # Scan flop swap
 # ----------------------------------------------------------------------
-# scan_replace fails on ASAP7, so each DFFHQN becomes the SDFH of the same
-# drive and Vt by hand. SE goes to scan_en. SI takes the D net until the
+# scan_replace fails on ASAP7, so each DFFHQN (DFFLQN) becomes the SDFH
+# (SDFL) of the same drive and Vt by hand. SE goes to scan_en. SI takes the D net until the
 # chains are stitched, which keeps the placement free of dummy wiring.
 set scan_enable [[$block findBTerm scan_en] getNet]
 set swapped 0
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
-  if {![regexp {^DFFHQNx([123])_ASAP7_75t_(L|R|SL)$} $name -> drive vt]} {
+  if {![regexp {^DFF(H|L)QNx([123])_ASAP7_75t_(L|R|SL)$} $name -> edge drive vt]} {
     continue
   }
-  set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
+  set scan_master [$db findMaster SDF${edge}x${drive}_ASAP7_75t_$vt]
   set inst_name [$inst getName]
   set nets [dict create]
   foreach pin {D CLK QN} {

@@ -1,0 +1,210 @@
+# ======================================================================
+# floorplan_top.tcl  Spine, tiles, halo macros, edge pins and taps
+# ======================================================================
+
+source flow/common.tcl
+load_stage
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+# ----------------------------------------------------------------------
+# Blocks by tile
+# ----------------------------------------------------------------------
+# Tiles and halo macros are found by master, and each is given the tile
+# number that its instance name carries (g_tile[3].u_tile).
+proc tile_number {inst} {
+  if {![regexp {(\d+)} [$inst getName] -> number]} {
+    error "no tile number in [$inst getName]"
+  }
+  return $number
+}
+
+set tiles   [dict create]
+set low_ram [dict create]
+set high_ram [dict create]
+foreach inst [$block getInsts] {
+  switch [[$inst getMaster] getName] {
+    rfe_tile        { dict set tiles    [tile_number $inst] $inst }
+    fakeram_256x128 { dict set low_ram  [tile_number $inst] $inst }
+    fakeram7_256x32 { dict set high_ram [tile_number $inst] $inst }
+  }
+}
+foreach group {tiles low_ram high_ram} {
+  if {[dict size [set $group]] != 8} {
+    error "expected 8 instances in $group, found [dict size [set $group]]"
+  }
+}
+
+# ----------------------------------------------------------------------
+# Sizes
+# ----------------------------------------------------------------------
+set tile_master [$db findMaster rfe_tile]
+set tile_width  [microns [$tile_master getWidth]]
+set tile_height [microns [$tile_master getHeight]]
+set low_master  [$db findMaster fakeram_256x128]
+set high_master [$db findMaster fakeram7_256x32]
+set low_width   [microns [$low_master getWidth]]
+set low_height  [microns [$low_master getHeight]]
+set high_width  [microns [$high_master getWidth]]
+set high_height [microns [$high_master getHeight]]
+
+# Tiles stand on a grid that keeps their M4 pins on the top's tracks and
+# rows, and the channel is the smallest that reaches that grid.
+set tile_pitch   [expr {ceil(($tile_height + $tile_channel_min) / $tile_grid) * $tile_grid}]
+set tile_channel [expr {$tile_pitch - $tile_height}]
+if {$tile_channel > $tile_channel_max} {
+  error [format "tile channel %.2f um exceeds %.2f um" $tile_channel $tile_channel_max]
+}
+
+# Halo pin span along the tile's pin edge
+set halo_low  $tile_height
+set halo_high 0.0
+foreach mterm [$tile_master getMTerms] {
+  if {![string match halo_* [$mterm getName]]} {
+    continue
+  }
+  set box [$mterm getBBox]
+  set halo_low  [expr {min($halo_low,  [microns [$box yMin]])}]
+  set halo_high [expr {max($halo_high, [microns [$box yMax]])}]
+}
+set halo_centre [expr {($halo_low + $halo_high) / 2}]
+
+set macro_column [expr {$block_halo + $high_width + $macro_channel + $low_width + $block_halo}]
+set die_width    [expr {2 * ($core_margin + $tile_width + $macro_column) + $spine_centre_width}]
+set die_width    [expr {ceil($die_width / $tile_grid) * $tile_grid}]
+set die_height   [expr {$south_band + 4 * $tile_height + 3 * $tile_channel + $north_band}]
+set die_height   [expr {ceil($die_height / $tile_grid) * $tile_grid}]
+
+initialize_floorplan -site $site \
+  -die_area  [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+source $platform_dir/openRoad/make_tracks.tcl
+
+puts [format "Top die %.3f x %.3f um, tile %.3f x %.3f um, channel %.3f um, spine %.3f um" \
+  $die_width $die_height $tile_width $tile_height $tile_channel [expr {$die_width - 2 * ($core_margin + $tile_width)}]]
+
+# ----------------------------------------------------------------------
+# Tiles and halo macros
+# ----------------------------------------------------------------------
+proc snap {value step} {
+  return [expr {round($value / $step) * $step}]
+}
+
+set site_width 0.054
+set row_height 0.270
+set west_tile_x  $core_margin
+set east_tile_x  [expr {$die_width - $core_margin - $tile_width}]
+set west_tile_x  [snap $west_tile_x $site_width]
+set east_tile_x  [expr {floor($east_tile_x / $site_width) * $site_width}]
+
+foreach side {west east} {
+  set numbers [set tile_$side]
+  foreach number $numbers {
+    # West tiles run from south to north and east tiles from north to
+    # south, so the ring passes round the spine.
+    set row [lsearch $numbers $number]
+    if {$side eq "east"} {
+      set row [expr {3 - $row}]
+    }
+    set tile_y [expr {$south_band + $row * $tile_pitch}]
+    set tile_y [expr {ceil($tile_y / $tile_grid) * $tile_grid}]
+
+    set ram_y [expr {$tile_y + $halo_centre - $low_height / 2}]
+    set ram_y [expr {min(max($ram_y, $tile_y), $tile_y + max(0.0, $tile_height - $low_height))}]
+    set ram_y [snap $ram_y $row_height]
+    set high_y [expr {$tile_y + $halo_centre - $high_height / 2}]
+    set high_y [snap $high_y $row_height]
+
+    if {$side eq "west"} {
+      set tile_x [set west_tile_x]
+      set high_x [snap [expr {$tile_x + $tile_width + $block_halo}] $site_width]
+      set low_x  [snap [expr {$high_x + $high_width + $macro_channel}] $site_width]
+    } else {
+      set tile_x [set east_tile_x]
+      set high_x [snap [expr {$tile_x - $block_halo - $high_width}] $site_width]
+      set low_x  [snap [expr {$high_x - $macro_channel - $low_width}] $site_width]
+    }
+    set tile_orient  [set tile_${side}_orient]
+    set macro_orient [set macro_${side}_orient]
+
+    place_macro -macro_name [[dict get $tiles $number] getName] \
+      -location [list $tile_x $tile_y] -orientation $tile_orient -exact
+    place_macro -macro_name [[dict get $high_ram $number] getName] \
+      -location [list $high_x $high_y] -orientation $macro_orient -exact
+    place_macro -macro_name [[dict get $low_ram $number] getName] \
+      -location [list $low_x $ram_y] -orientation $macro_orient -exact
+  }
+}
+
+# ----------------------------------------------------------------------
+# Macro columns
+# ----------------------------------------------------------------------
+# Rows are removed over the macro columns for the whole die height. The
+# short row pieces beside the smaller macro would otherwise be cut off
+# from the M5 straps, which pdngen cannot repair.
+set west_column [list [expr {$west_tile_x + $tile_width}] \
+  [expr {$west_tile_x + $tile_width + $macro_column}]]
+set east_column [list [expr {$east_tile_x - $macro_column}] $east_tile_x]
+
+foreach row [$block getRows] {
+  set origin     [$row getOrigin]
+  set row_site   [$row getSite]
+  set step       [$row getSpacing]
+  set row_low    [lindex $origin 0]
+  set row_high   [expr {$row_low + [$row getSiteCount] * $step}]
+  set row_y      [lindex $origin 1]
+  set row_orient [$row getOrient]
+  set row_name   [$row getName]
+
+  set pieces [list [list $row_low $row_high]]
+  foreach column [list $west_column $east_column] {
+    set cut_low  [dbu [lindex $column 0]]
+    set cut_high [dbu [lindex $column 1]]
+    set kept {}
+    foreach piece $pieces {
+      lassign $piece low high
+      if {$high <= $cut_low || $low >= $cut_high} {
+        lappend kept $piece
+        continue
+      }
+      if {$low < $cut_low} {
+        lappend kept [list $low $cut_low]
+      }
+      if {$high > $cut_high} {
+        lappend kept [list $cut_high $high]
+      }
+    }
+    set pieces $kept
+  }
+
+  odb::dbRow_destroy $row
+  set index 0
+  foreach piece $pieces {
+    lassign $piece low high
+    set low   [expr {int(ceil(double($low) / $step)) * $step}]
+    set sites [expr {($high - $low) / $step}]
+    if {$sites < 10} {
+      continue
+    }
+    odb::dbRow_create $block ${row_name}_$index $row_site $low $row_y $row_orient HORIZONTAL $sites $step
+    incr index
+  }
+}
+
+# ----------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------
+set edge_low  $core_margin
+set edge_high [expr {$die_width - $core_margin}]
+set south_count [place_edge_pins south $south_pins $south_layers $edge_low $edge_high]
+set north_count [place_edge_pins north $north_pins $north_layers $edge_low $edge_high]
+puts "Placed $south_count pins on the south edge and $north_count on the north edge"
+
+# ----------------------------------------------------------------------
+# Taps
+# ----------------------------------------------------------------------
+set tap_cell TAPCELL_ASAP7_75t_[string map {SLVT SL LVT L RVT R} [lindex $vt_list 0]]
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x $block_halo -halo_width_y $block_halo
+
+save_stage
