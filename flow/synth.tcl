@@ -58,6 +58,8 @@ opt_clean -purge
 # Enables shared by several flops become ICGs ahead of flop mapping. The
 # test enable is tied low here and is taken over by scan insertion.
 clockgate -pos $clock_gate_cell ENA:CLK:GCLK -tie_lo SE -min_net_size $clock_gate_min_flops
+splitnets
+yosys rename -wire t:*DFF*
 dfflibmap -liberty $seq_lib {*}$dont_use_args
 opt
 
