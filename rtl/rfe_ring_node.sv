@@ -212,8 +212,10 @@ module rfe_ring_node #(
   logic st_load;
   logic st_capture;
 
+  // The ring side keeps capturing through a ring reset, so that a read right
+  // after the reset still returns recent status
   assign st_load    = core_rst_n & (st_ack_sync2 == st_req);
-  assign st_capture = ring_reset_n & (st_req_sync2 != st_seen);
+  assign st_capture = (st_req_sync2 != st_seen);
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -232,11 +234,7 @@ module rfe_ring_node #(
   end
 
   always_ff @(posedge ring_clk) begin
-    if (!ring_reset_n) begin
-      st_seen <= 1'b0;
-    end else if (st_capture) begin
-      st_seen <= st_req_sync2;
-    end
+    st_seen <= st_req_sync2;
   end
 
   always_ff @(posedge core_clk) begin
@@ -295,9 +293,7 @@ module rfe_ring_node #(
       end
 
       always_ff @(posedge ring_clk) begin
-        if (!ring_reset_n) begin
-          mirror <= '0;
-        end else if (st_capture) begin
+        if (st_capture) begin
           mirror <= hold;
         end
       end
