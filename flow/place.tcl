@@ -15,8 +15,13 @@ set_dont_use [get_lib_cells $dont_use]
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 estimate_parasitics -placement
 
+# Case analysis is lifted from the scan controls while ports are buffered
+# and nets repaired, because both commands pass over a constant net and
+# scan_en would keep its full fanout on the port.
+unset_case_analysis [get_ports {scan_en test_mode}]
 buffer_ports
 repair_design
+read_constraints func
 if {$place_repair_timing} {
   repair_timing -setup -skip_pin_swap -repair_tns 100
 }
@@ -62,8 +67,8 @@ puts $channel [format "cell_area_um2      %.1f" $cell_area]
 puts $channel [format "core_area_um2      %.1f" $core_area]
 close $channel
 
-report_checks -path_delay max -group_path_count 30 -format end > [file rootname $::env(RFE_OUT)].ends.rpt
-report_checks -path_delay max -group_path_count 30 -unique_paths_to_endpoint -format summary \
+report_checks -path_delay max -group_path_count 30 -sort_by_slack -format end > [file rootname $::env(RFE_OUT)].ends.rpt
+report_checks -path_delay max -group_path_count 30 -sort_by_slack -unique_paths_to_endpoint -format summary \
   > [file rootname $::env(RFE_OUT)].paths.rpt
 report_checks -path_delay max -fields {fanout cap slew input_pins} -digits 1 \
   > [file rootname $::env(RFE_OUT)].worst.rpt
