@@ -43,7 +43,6 @@ package rfe_pkg;
   // Front end buffering
   // ----------------------------------------------------------------------
   localparam int PLANES           = 4;
-  localparam int PLANE_SAMPLES    = 16;
   localparam int PLANE_FIFO_WORDS = 8;
   localparam int DESC_FIFO_BLOCKS = 4;
   localparam int ROW_TAG_BITS     = 4;
