@@ -247,6 +247,13 @@ module rfe_header_parser
   // A descriptor is pushed when the last beat of its block has been
   // realigned. A block cut short by blk_in_last is thereby known before its
   // decoding can start, and goes out as a substituted block.
+  logic [PLANES-1:0][LEN_BITS-1:0] pending_len;
+  logic [PLANES-1:0][K_BITS-1:0]   pending_k;
+  logic                   pending_first_row;
+  logic                   pending_first_col;
+  logic                   pending_last_col;
+  logic                   pending_col_zero;
+  logic                   pending_col_last;
   logic                   abort_here;
   logic                   block_done;
   logic                   new_row;
@@ -483,13 +490,6 @@ module rfe_header_parser
   // ----------------------------------------------------------------------
   // Descriptor FIFO
   // ----------------------------------------------------------------------
-  logic [PLANES-1:0][LEN_BITS-1:0] pending_len;
-  logic [PLANES-1:0][K_BITS-1:0]   pending_k;
-  logic                   pending_first_row;
-  logic                   pending_first_col;
-  logic                   pending_last_col;
-  logic                   pending_col_zero;
-  logic                   pending_col_last;
   logic                   subst_first_col;
   logic                   subst_last_col;
 
