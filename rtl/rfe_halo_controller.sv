@@ -146,7 +146,7 @@ module rfe_halo_controller (
   // Assertions
   // ----------------------------------------------------------------------
   macro_idle_when_stopped: assert property (
-    @(posedge core_clk) disable iff (!rst_n) ram_ce |-> tile_open
+    @(posedge core_clk) disable iff (!rst_n) !ram_ce || tile_open
   );
 
   one_access_a_cycle: assert property (

@@ -86,7 +86,8 @@ module rfe_output_stream #(
       end
     end
 
-    assign stage_busy[s] = main_valid[s] || skid_valid[s];
+    // The skid entry fills only behind a full main entry
+    assign stage_busy[s] = main_valid[s];
 
   end
 

@@ -63,7 +63,7 @@ module rfe_stream_splitter
   logic       head_pop;
   logic       head_free;
 
-  assign in_beat     = '{data: s_axis_tdata, keep: s_axis_tkeep, last: s_axis_tlast, dest: s_axis_tdest};
+  assign in_beat     = {s_axis_tdata, s_axis_tkeep, s_axis_tlast, s_axis_tdest};
   assign link_accept = s_axis_tvalid && s_axis_tready;
   assign head_free   = !head_valid || head_pop;
 
@@ -182,8 +182,10 @@ module rfe_stream_splitter
       next_state = state[t];
       case (state[t])
         RUN: begin
-          if (!tile_enable[t]) begin
-            next_state = next_row_start ? STOPPED : STOPPING;
+          if (!tile_enable[t] && next_row_start) begin
+            next_state = STOPPED;
+          end else if (!tile_enable[t]) begin
+            next_state = STOPPING;
           end
         end
         STOPPING: begin
@@ -199,9 +201,11 @@ module rfe_stream_splitter
           end
         end
         default: begin
-          if (push[t]) begin
-            next_state = tile_enable[t] ? RUN : (head.last ? STOPPED : STOPPING);
-          end else if (!tile_enable[t]) begin
+          if (push[t] && tile_enable[t]) begin
+            next_state = RUN;
+          end else if (push[t] && !head.last) begin
+            next_state = STOPPING;
+          end else if (push[t] || !tile_enable[t]) begin
             next_state = STOPPED;
           end
         end
