@@ -11,7 +11,7 @@ export THREADS
 export RFE_LIB_DIR := $(BUILD)/lib
 
 OPENROAD := openroad -exit -no_init
-YOSYS    := yosys -q
+YOSYS    := yosys
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))

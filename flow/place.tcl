@@ -12,6 +12,12 @@ set_dont_use [get_lib_cells $dont_use]
 # ----------------------------------------------------------------------
 # Placement and repair
 # ----------------------------------------------------------------------
+# Synthesis leaves one tie cell for each constant, which would drive every
+# clock gate's SE pin across the block, so each load gets its own.
+set vt_tag [string map {SLVT SL LVT L RVT R} [lindex $vt_list 0]]
+repair_tie_fanout -separation 2 TIELOx1_ASAP7_75t_$vt_tag/L
+repair_tie_fanout -separation 2 TIEHIx1_ASAP7_75t_$vt_tag/H
+
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 estimate_parasitics -placement
 
@@ -70,7 +76,7 @@ close $channel
 report_checks -path_delay max -group_path_count 30 -sort_by_slack -format end > [file rootname $::env(RFE_OUT)].ends.rpt
 report_checks -path_delay max -group_path_count 30 -sort_by_slack -unique_paths_to_endpoint -format summary \
   > [file rootname $::env(RFE_OUT)].paths.rpt
-report_checks -path_delay max -fields {fanout cap slew input_pins} -digits 1 \
+report_checks -path_delay max -group_path_count 1 -sort_by_slack -fields {fanout cap slew input_pins} -digits 1 \
   > [file rootname $::env(RFE_OUT)].worst.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators \
   > [file rootname $::env(RFE_OUT)].electrical.rpt
