@@ -153,7 +153,6 @@ module rfe_header_parser
   logic [4:0]             beat_index;
   logic [4:0]             last_beat;
 
-  logic [PLANES-1:0][PLANE_FIFO_WORDS-1:0][BEAT_BITS-1:0] fifo_entry;
   logic [PLANES-1:0][FIFO_PTR_BITS-1:0]                   fifo_write_ptr;
   logic [PLANES-1:0][FIFO_PTR_BITS-1:0]                   fifo_read_ptr;
   logic [PLANES-1:0][FIFO_COUNT_BITS-1:0]                 fifo_count;
@@ -228,15 +227,20 @@ module rfe_header_parser
 
   logic                   header_taken;
 
-  always_ff @(posedge clk) begin
-    if (header_taken) begin
-      for (int plane = 0; plane < PLANES; plane++) begin
+  for (genvar plane = 0; plane < PLANES; plane++) begin : g_range
+    always_ff @(posedge clk) begin
+      if (header_taken) begin
         range_offset[plane]    <= plane_start[plane][5:0];
         range_first[plane]     <= plane_start[plane][10:6];
         range_last[plane]      <= 5'((plane_end[plane] - 11'd1) >> 6);
         range_words[plane]     <= header_len[plane][8:6] + 3'(|header_len[plane][5:0]);
         range_tail_bits[plane] <= header_len[plane][5:0];
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (header_taken) begin
       last_beat <= 5'((plane_end[PLANES-1] - 11'd1) >> 6);
     end
   end
@@ -425,7 +429,11 @@ module rfe_header_parser
           if (consume) begin
             if (!header_taken) begin
               if (head_last) begin
-                state <= row_full ? EXPECT_HEADER : SUBST_FILL;
+                if (row_full) begin
+                  state <= EXPECT_HEADER;
+                end else begin
+                  state <= SUBST_FILL;
+                end
               end else begin
                 state <= DISCARD;
               end
@@ -440,7 +448,11 @@ module rfe_header_parser
         BLOCK_BODY: begin
           if (block_done) begin
             if (head_last) begin
-              state <= row_full_after ? EXPECT_HEADER : SUBST_FILL;
+              if (row_full_after) begin
+                state <= EXPECT_HEADER;
+              end else begin
+                state <= SUBST_FILL;
+              end
             end else if (row_full_after || discard_rest || abort_here) begin
               state <= DISCARD;
             end else begin
@@ -458,13 +470,21 @@ module rfe_header_parser
             if (!row_ended) begin
               state <= DISCARD;
             end else begin
-              state <= row_full_after ? EXPECT_HEADER : SUBST_FILL;
+              if (row_full_after) begin
+                state <= EXPECT_HEADER;
+              end else begin
+                state <= SUBST_FILL;
+              end
             end
           end
         end
         DISCARD: begin
           if (beat_is_last) begin
-            state <= row_full ? EXPECT_HEADER : SUBST_FILL;
+            if (row_full) begin
+              state <= EXPECT_HEADER;
+            end else begin
+              state <= SUBST_FILL;
+            end
           end
         end
         SUBST_FILL: begin
@@ -650,19 +670,17 @@ module rfe_header_parser
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int plane = 0; plane < PLANES; plane++) begin
+  for (genvar plane = 0; plane < PLANES; plane++) begin : g_fifo
+    logic [BEAT_BITS-1:0] entry [PLANE_FIFO_WORDS];
+
+    always_ff @(posedge clk) begin
       if (emit[plane]) begin
-        fifo_entry[plane][fifo_write_ptr[plane]] <= emit_word[plane] & emit_mask[plane];
+        entry[fifo_write_ptr[plane]] <= emit_word[plane] & emit_mask[plane];
       end
     end
-  end
 
-  always_comb begin
-    for (int plane = 0; plane < PLANES; plane++) begin
-      word_data[plane]  = fifo_entry[plane][fifo_read_ptr[plane]];
-      word_valid[plane] = fifo_count[plane] != '0;
-    end
+    assign word_data[plane]  = entry[fifo_read_ptr[plane]];
+    assign word_valid[plane] = fifo_count[plane] != '0;
   end
 
   assign idle = (queue_count == 2'd0)

@@ -124,7 +124,7 @@ module rfe_plane_decoder
   // known, and the one-hot first zero picks one. This keeps an adder out of
   // the locate loop.
   logic [14:0]            length_select;
-  logic [14:0][5:0]       length_pos;
+  logic [5:0]             length_pos [15];
   logic [5:0]             located_pos;
 
   assign base_pos      = {1'b0, pos} + 7'(k_used) + 7'd1;
@@ -138,11 +138,9 @@ module rfe_plane_decoder
   end
 
   always_comb begin
-    for (int bit_index = 0; bit_index < 6; bit_index++) begin
-      located_pos[bit_index] = 1'b0;
-      for (int length = 0; length < 15; length++) begin
-        located_pos[bit_index] = located_pos[bit_index] | (length_select[length] & length_pos[length][bit_index]);
-      end
+    located_pos = 6'd0;
+    for (int length = 0; length < 15; length++) begin
+      located_pos = located_pos | ({6{length_select[length]}} & length_pos[length]);
     end
   end
 

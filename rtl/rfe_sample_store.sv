@@ -41,51 +41,52 @@ module rfe_sample_store
   // Sample i of plane p lies at row 2 (i div 4) + dy and column
   // 2 (i mod 4) + dx of the block.
   logic [PLANES-1:0][2:0]                 plane_row;
-  logic [PLANES-1:0][2:0]                 plane_column;
+  logic [PLANES-1:0][1:0]                 plane_column;
   logic [PLANES-1:0][1:0]                 plane_bank;
-  logic [BANKS-1:0]                       bank_write;
-  logic [BANKS-1:0][ADDR_BITS-1:0]        bank_write_address;
-  logic [BANKS-1:0][SAMPLE_BITS-1:0]      bank_write_data;
+  logic [ADDR_BITS-1:0]                   read_address;
+  logic [BANKS-1:0][SAMPLE_BITS-1:0]      bank_read;
 
-  always_comb begin
-    for (int plane = 0; plane < PLANES; plane++) begin
-      plane_row[plane]    = {wr_index[3:2], 1'b0} + 3'(plane / 2);
-      plane_column[plane] = {wr_index[1:0], 1'b0} + 3'(plane % 2);
-      plane_bank[plane]   = bank_of(plane_row[plane][0], plane_column[plane][1:0]);
-    end
-  end
-
-  always_comb begin
-    bank_write         = '0;
-    bank_write_address = '0;
-    bank_write_data    = '0;
-    for (int plane = 0; plane < PLANES; plane++) begin
-      bank_write[plane_bank[plane]]         = wr_en;
-      bank_write_address[plane_bank[plane]] = address_of(wr_slot, plane_row[plane], plane_column[plane][2]);
-      bank_write_data[plane_bank[plane]]    = wr_data[plane];
-    end
+  for (genvar plane = 0; plane < PLANES; plane++) begin : g_plane
+    assign plane_row[plane]    = {wr_index[3:2], 1'b0} + 3'(plane / 2);
+    assign plane_column[plane] = {wr_index[0], 1'b0} + 2'(plane % 2);
+    assign plane_bank[plane]   = bank_of(plane_row[plane][0], plane_column[plane]);
   end
 
   // ----------------------------------------------------------------------
   // Banks
   // ----------------------------------------------------------------------
-  logic [BANKS-1:0][BANK_WORDS-1:0][SAMPLE_BITS-1:0] bank_word;
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
+    logic [SAMPLE_BITS-1:0] word [BANK_WORDS];
+    logic                   write;
+    logic [ADDR_BITS-1:0]   write_address;
+    logic [SAMPLE_BITS-1:0] write_data;
 
-  always_ff @(posedge wr_clk) begin
-    for (int bank = 0; bank < BANKS; bank++) begin
-      for (int word = 0; word < BANK_WORDS; word++) begin
-        if (bank_write[bank] && (bank_write_address[bank] == ADDR_BITS'(word))) begin
-          bank_word[bank][word] <= bank_write_data[bank];
+    always_comb begin
+      write         = 1'b0;
+      write_address = '0;
+      write_data    = '0;
+      for (int plane = 0; plane < PLANES; plane++) begin
+        if (plane_bank[plane] == 2'(bank)) begin
+          write         = wr_en;
+          write_address = address_of(wr_slot, plane_row[plane], wr_index[1]);
+          write_data    = wr_data[plane];
         end
       end
     end
+
+    always_ff @(posedge wr_clk) begin
+      if (write) begin
+        word[write_address] <= write_data;
+      end
+    end
+
+    assign bank_read[bank] = word[read_address];
   end
 
   // ----------------------------------------------------------------------
   // Read side
   // ----------------------------------------------------------------------
   logic [3:0][1:0]                        column_bank;
-  logic [ADDR_BITS-1:0]                   read_address;
   logic [4*SAMPLE_BITS-1:0]               read_word;
 
   assign read_address = address_of(rd_slot, rd_row, rd_half);
@@ -93,7 +94,7 @@ module rfe_sample_store
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
       column_bank[lane] = bank_of(rd_row[0], 2'(lane));
-      read_word[SAMPLE_BITS*lane +: SAMPLE_BITS] = bank_word[column_bank[lane]][read_address];
+      read_word[SAMPLE_BITS*lane +: SAMPLE_BITS] = bank_read[column_bank[lane]];
     end
   end
 
