@@ -62,7 +62,7 @@ module rfe_plane_decoder
   logic [86:0]            window_bits;
   logic [23:0]            code;
   logic                   escape;
-  logic [13:0]            first_zero;
+  logic [ESCAPE_PREFIX-1:0] first_zero;
   logic [3:0]             prefix;
   logic [K_BITS-1:0]      k_used;
   logic [6:0]             base_pos;
@@ -75,7 +75,7 @@ module rfe_plane_decoder
   logic [SLOT_BITS-1:0]   ctx_slot;
   logic [23:0]            ctx_code;
   logic [3:0]             ctx_prefix;
-  logic [13:0]            ctx_first_zero;
+  logic [ESCAPE_PREFIX-1:0] ctx_first_zero;
   logic                   ctx_escape;
   logic [K_BITS-1:0]      ctx_k;
 
@@ -102,18 +102,18 @@ module rfe_plane_decoder
 
   assign window_bits = {window_high[22:0], window_low};
   assign code        = 24'(window_bits >> pos);
-  assign escape      = &code[13:0];
+  assign escape      = &code[ESCAPE_PREFIX-1:0];
 
   // One-hot position of the first zero bit of the prefix
   always_comb begin
-    for (int bit_index = 0; bit_index < 14; bit_index++) begin
+    for (int bit_index = 0; bit_index < ESCAPE_PREFIX; bit_index++) begin
       first_zero[bit_index] = ~code[bit_index] & (&(code | ~(24'hFFFFFF >> (24 - bit_index))));
     end
   end
 
   always_comb begin
     prefix = 4'd0;
-    for (int bit_index = 0; bit_index < 14; bit_index++) begin
+    for (int bit_index = 0; bit_index < ESCAPE_PREFIX; bit_index++) begin
       if (first_zero[bit_index]) begin
         prefix = prefix | 4'(bit_index);
       end
@@ -131,10 +131,10 @@ module rfe_plane_decoder
   assign length_select = {escape, first_zero};
 
   always_comb begin
-    for (int length = 0; length < 14; length++) begin
+    for (int length = 0; length < ESCAPE_PREFIX; length++) begin
       length_pos[length] = 6'(base_pos + 7'(length));
     end
-    length_pos[14] = pos + 6'd24;
+    length_pos[ESCAPE_PREFIX] = pos + 6'(MAX_CODE_BITS);
   end
 
   always_comb begin
@@ -156,7 +156,7 @@ module rfe_plane_decoder
   logic                   normal_carry;
   logic                   escape_carry;
 
-  assign escape_limit = {1'b0, pos} + 7'd14;
+  assign escape_limit = {1'b0, pos} + 7'(ESCAPE_PREFIX);
   assign near_end     = ({1'b0, pos} + 7'(k_used)) >= 7'd49;
 
   always_comb begin
@@ -346,7 +346,7 @@ module rfe_plane_decoder
   // its selection is a single AND-OR level.
   always_comb begin
     remainder_bits = 10'd0;
-    for (int length = 0; length < 14; length++) begin
+    for (int length = 0; length < ESCAPE_PREFIX; length++) begin
       remainder_bits = remainder_bits | ({10{ctx_first_zero[length]}} & ctx_code[length + 1 +: 10]);
     end
   end
@@ -357,7 +357,7 @@ module rfe_plane_decoder
   // low 10 bits, and the length check reports the plane.
   always_comb begin
     if (ctx_escape) begin
-      mapped = ctx_code[23:14];
+      mapped = ctx_code[MAX_CODE_BITS-1:ESCAPE_PREFIX];
     end else begin
       mapped = (10'(ctx_prefix) << ctx_k) | (remainder_bits & remainder_mask);
     end
