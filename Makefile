@@ -83,7 +83,7 @@ $(T)/1_synth.v: $(T)/1_synth.stamp | $(LIBS)
 $(T)/2_scan.stamp: $(T)/1_synth.v flow/scan.tcl $(COMMON) $(TILE_SETTINGS) constraints/rfe_tile.sdc FORCE
 	$(content_stamp)
 $(T)/2_scan.odb: $(T)/2_scan.stamp
-	$(call run_logged,openroad,$(TILE_ENV) RFE_NETLIST=$< RFE_OUT=$@ $(OPENROAD) flow/scan.tcl)
+	$(call run_logged,openroad,$(TILE_ENV) RFE_NETLIST=$(@D)/1_synth.v RFE_OUT=$@ $(OPENROAD) flow/scan.tcl)
 
 $(T)/3_floorplan.stamp: $(T)/2_scan.odb flow/floorplan_tile.tcl $(COMMON) $(TILE_SETTINGS) FORCE
 	$(content_stamp)
@@ -135,7 +135,7 @@ $(P)/1_synth.v: $(P)/1_synth.stamp | $(LIBS)
 $(P)/2_scan.stamp: $(P)/1_synth.v $(TILE_VIEWS) flow/scan.tcl $(COMMON) $(TOP_SETTINGS) constraints/rfe_top.sdc FORCE
 	$(content_stamp)
 $(P)/2_scan.odb: $(P)/2_scan.stamp
-	$(call run_logged,openroad,$(TOP_ENV) RFE_NETLIST=$< RFE_OUT=$@ $(OPENROAD) flow/scan.tcl)
+	$(call run_logged,openroad,$(TOP_ENV) RFE_NETLIST=$(@D)/1_synth.v RFE_OUT=$@ $(OPENROAD) flow/scan.tcl)
 
 $(P)/3_floorplan.stamp: $(P)/2_scan.odb flow/floorplan_top.tcl $(COMMON) $(TOP_SETTINGS) FORCE
 	$(content_stamp)

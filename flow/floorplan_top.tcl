@@ -69,7 +69,16 @@ foreach mterm [$tile_master getMTerms] {
 }
 set halo_centre [expr {($halo_low + $halo_high) / 2}]
 
-set macro_column [expr {$block_halo + $high_width + $macro_channel + $low_width + $block_halo}]
+# The two macros of a tile stand one above the other where both fit within
+# the tile's height, so that neither pin edge faces the other macro, and
+# side by side otherwise.
+set stack_height [expr {$low_height + $macro_channel + $high_height}]
+set stacked      [expr {$stack_height <= $tile_height}]
+if {$stacked} {
+  set macro_column [expr {$block_halo + max($low_width, $high_width) + $block_halo}]
+} else {
+  set macro_column [expr {$block_halo + $high_width + $macro_channel + $low_width + $block_halo}]
+}
 set die_width    [expr {2 * ($core_margin + $tile_width + $macro_column) + $spine_centre_width}]
 set die_width    [expr {ceil($die_width / $tile_grid) * $tile_grid}]
 set die_height   [expr {$south_band + 4 * $tile_height + 3 * $tile_channel + $north_band}]
@@ -80,8 +89,9 @@ initialize_floorplan -site $site \
   -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
 source $platform_dir/openRoad/make_tracks.tcl
 
-puts [format "Top die %.3f x %.3f um, tile %.3f x %.3f um, channel %.3f um, spine %.3f um" \
-  $die_width $die_height $tile_width $tile_height $tile_channel [expr {$die_width - 2 * ($core_margin + $tile_width)}]]
+puts [format "Top die %.3f x %.3f um, tile %.3f x %.3f um, channel %.3f um, spine %.3f um, macros %s" \
+  $die_width $die_height $tile_width $tile_height $tile_channel [expr {$die_width - 2 * ($core_margin + $tile_width)}] \
+  [expr {$stacked ? "stacked" : "side by side"}]]
 
 # ----------------------------------------------------------------------
 # Tiles and halo macros
@@ -109,20 +119,36 @@ foreach side {west east} {
     set tile_y [expr {$south_band + $row * $tile_pitch}]
     set tile_y [expr {ceil($tile_y / $tile_grid) * $tile_grid}]
 
-    set ram_y [expr {$tile_y + $halo_centre - $low_height / 2}]
-    set ram_y [expr {min(max($ram_y, $tile_y), $tile_y + max(0.0, $tile_height - $low_height))}]
-    set ram_y [snap $ram_y $row_height]
-    set high_y [expr {$tile_y + $halo_centre - $high_height / 2}]
-    set high_y [snap $high_y $row_height]
+    if {$stacked} {
+      set stack_y [expr {$tile_y + $halo_centre - $stack_height / 2}]
+      set stack_y [expr {min(max($stack_y, $tile_y), $tile_y + $tile_height - $stack_height)}]
+      set high_y  [snap $stack_y $row_height]
+      set ram_y   [snap [expr {$stack_y + $high_height + $macro_channel}] $row_height]
+    } else {
+      set ram_y [expr {$tile_y + $halo_centre - $low_height / 2}]
+      set ram_y [expr {min(max($ram_y, $tile_y), $tile_y + max(0.0, $tile_height - $low_height))}]
+      set ram_y [snap $ram_y $row_height]
+      set high_y [snap [expr {$tile_y + $halo_centre - $high_height / 2}] $row_height]
+    }
 
     if {$side eq "west"} {
       set tile_x [set west_tile_x]
-      set high_x [snap [expr {$tile_x + $tile_width + $block_halo}] $site_width]
-      set low_x  [snap [expr {$high_x + $high_width + $macro_channel}] $site_width]
+      if {$stacked} {
+        set low_x  [snap [expr {$tile_x + $tile_width + $block_halo}] $site_width]
+        set high_x [snap [expr {$low_x + $low_width - $high_width}] $site_width]
+      } else {
+        set high_x [snap [expr {$tile_x + $tile_width + $block_halo}] $site_width]
+        set low_x  [snap [expr {$high_x + $high_width + $macro_channel}] $site_width]
+      }
     } else {
       set tile_x [set east_tile_x]
-      set high_x [snap [expr {$tile_x - $block_halo - $high_width}] $site_width]
-      set low_x  [snap [expr {$high_x - $macro_channel - $low_width}] $site_width]
+      if {$stacked} {
+        set low_x  [snap [expr {$tile_x - $block_halo - $low_width}] $site_width]
+        set high_x $low_x
+      } else {
+        set high_x [snap [expr {$tile_x - $block_halo - $high_width}] $site_width]
+        set low_x  [snap [expr {$high_x - $macro_channel - $low_width}] $site_width]
+      }
     }
     set tile_orient  [set tile_${side}_orient]
     set macro_orient [set macro_${side}_orient]
