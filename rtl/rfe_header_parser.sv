@@ -55,37 +55,56 @@ module rfe_header_parser
   // ----------------------------------------------------------------------
   // Port tracking
   // ----------------------------------------------------------------------
-  // The block length is decoded from the header while it is at the port,
-  // so the last beat of a block is known before it arrives.
+  // The last beat of a block must be known while it waits at the port. The
+  // header's lengths are added in two halves as it is taken, and the beat
+  // count follows a cycle later. Only a block of four 16-bit planes ends on
+  // the beat after its header, and that case is decoded from the port.
   logic                   accept;
   logic                   port_in_block;
+  logic                   port_first;
+  logic                   port_short;
+  logic [9:0]             port_sum_low;
+  logic [9:0]             port_sum_high;
   logic [5:0]             port_left;
   logic [10:0]            port_code_bits;
   logic [5:0]             port_body_beats;
 
   assign accept = in_valid & in_ready;
 
-  assign port_code_bits  = 11'(in_data[8:0]) + 11'(in_data[17:9]) + 11'(in_data[26:18]) + 11'(in_data[35:27]);
+  assign port_code_bits  = 11'(port_sum_low) + 11'(port_sum_high);
   assign port_body_beats = 6'((port_code_bits + 11'd63) >> 6);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       port_in_block <= 1'b0;
-      port_left     <= 6'd0;
+      port_first    <= 1'b0;
     end else if (accept) begin
       if (in_last) begin
         port_in_block <= 1'b0;
       end else if (!port_in_block) begin
-        port_in_block <= port_body_beats != 6'd0;
-        port_left     <= port_body_beats;
+        port_in_block <= 1'b1;
+        port_first    <= 1'b1;
+      end else if (port_first) begin
+        port_in_block <= ~port_short;
+        port_first    <= 1'b0;
       end else begin
         port_in_block <= port_left != 6'd1;
-        port_left     <= port_left - 6'd1;
       end
     end
   end
 
-  assign port_last = port_in_block & (port_left == 6'd1);
+  always_ff @(posedge clk) begin
+    if (accept && !port_in_block) begin
+      port_short    <= in_data[35:0] == {4{LEN_BITS'(MIN_PLANE_LEN)}};
+      port_sum_low  <= 10'(in_data[8:0]) + 10'(in_data[17:9]);
+      port_sum_high <= 10'(in_data[26:18]) + 10'(in_data[35:27]);
+    end
+    if (accept && port_in_block) begin
+      port_left <= port_first ? (port_body_beats - 6'd1) : (port_left - 6'd1);
+    end
+  end
+
+  assign port_last = port_in_block & (port_first ? port_short : (port_left == 6'd1));
 
   // ----------------------------------------------------------------------
   // Input queue
