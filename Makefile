@@ -185,3 +185,6 @@ ci:
 	$(MAKE) early
 
 FORCE:
+
+# Back end stages, clock tree to GDS
+-include flow/backend.mk
