@@ -39,7 +39,7 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/rfe_model.py",
-  "macros": ["fakeram_256x128", "fakeram7_256x32"],
+  "macros": ["fakeram_256x128", "fakeram7_256x32", "rfe_tile"],
   "platform": "asap7",
   "flow": {"config": "flow/config/rfe_top.tcl", "sdc": ["constraints/rfe_top.sdc"]},
   "goal": null,
