@@ -15,7 +15,7 @@ run_bench() {
     --Mdir "$BUILD/${top}_obj" -o sim --top-module "$top" "$@" > "$BUILD/${top}_build.log" 2>&1 \
     || { echo "$top: build failed, see $BUILD/${top}_build.log"; return 1; }
   "$BUILD/${top}_obj/sim" > "$BUILD/${top}.log" 2>&1 || true
-  grep -E "^decoder:|BENCH" "$BUILD/${top}.log" | head -20 || true
+  grep -E "^decoder:|^parser:|BENCH" "$BUILD/${top}.log" | head -20 || true
   if tail -n 5 "$BUILD/${top}.log" | grep -qx "BENCH PASS"; then
     return 0
   fi
@@ -26,4 +26,5 @@ run_bench() {
 status=0
 run_bench rfe_sample_store_tb rtl/rfe_pkg.sv rtl/rfe_sample_store.sv tb/unit/front/rfe_sample_store_tb.sv || status=1
 run_bench rfe_plane_decoder_tb rtl/rfe_pkg.sv rtl/rfe_plane_decoder.sv tb/unit/front/rfe_plane_decoder_tb.sv || status=1
+run_bench rfe_header_parser_tb rtl/rfe_pkg.sv rtl/rfe_header_parser.sv tb/unit/front/rfe_header_parser_tb.sv || status=1
 exit $status
