@@ -1007,6 +1007,15 @@ module rfe_tile_tb;
     ring_expect(ADDR_STATUS, 32'h0, "STATUS after clearing ROWS_ABORTED");
   endtask
 
+  // Streams of different widths back to back, with no reset between
+  task automatic test_widths();
+    run_case("small");
+    run_case("escapes");
+    run_case("latency");
+    run_case("escapes");
+    run_case("small");
+  endtask
+
   task automatic test_standby();
     real start_ns;
     real end_ns;
@@ -1066,6 +1075,7 @@ module rfe_tile_tb;
       "resets":   test_resets();
       "ring":     test_ring();
       "standby":  test_standby();
+      "widths":   test_widths();
       default: begin
         fail($sformatf("unknown test %s", test_name));
       end

@@ -96,6 +96,7 @@ module rfe_tile_x_tb;
   logic [67:0] beats [MAX_BEATS];
   integer      beat_count;
   integer      beat_index;
+  logic        feed_on = 1'b0;
 
   initial begin
     for (beat_count = 0; beat_count < MAX_BEATS; beat_count = beat_count + 1) begin
@@ -115,7 +116,7 @@ module rfe_tile_x_tb;
   initial beat_index = 0;
 
   always @(*) begin
-    blk_in_valid = core_rst_n && beat_index < beat_count;
+    blk_in_valid = feed_on && beat_index < beat_count;
     blk_in_data  = beats[beat_index][63:0];
     blk_in_last  = beats[beat_index][64];
   end
@@ -129,28 +130,56 @@ module rfe_tile_x_tb;
   // ----------------------------------------------------------------------
   // Checks
   // ----------------------------------------------------------------------
-  integer unknown_count = 0;
+  localparam int SIGNALS = 9;
+
+  wire [SIGNALS-1:0] core_controls = {blk_in_ready, halo_rd_ready, halo_rd_restart, halo_wr_valid,
+                                      halo_wr_last, pix_out_valid, pix_out_last, tile_idle, 1'b0};
+  wire [SIGNALS-1:0] ring_controls = {8'h00, ring_out_valid};
+
+  integer unknown_cycles [SIGNALS];
+  real    first_unknown  [SIGNALS];
+  integer unknown_count;
+
+  initial begin
+    for (int signal = 0; signal < SIGNALS; signal++) begin
+      unknown_cycles[signal] = 0;
+    end
+  end
+
+  task note_unknown(input integer signal);
+    begin
+      if (unknown_cycles[signal] == 0) begin
+        first_unknown[signal] = $realtime;
+      end
+      unknown_cycles[signal] = unknown_cycles[signal] + 1;
+    end
+  endtask
 
   always @(posedge core_clk) begin
-    if (core_check && ^{blk_in_ready, halo_rd_ready, halo_rd_restart, halo_wr_valid, halo_wr_last,
-                        pix_out_valid, pix_out_last, tile_idle} === 1'bx) begin
-      unknown_count = unknown_count + 1;
-      if (unknown_count <= 10) begin
-        $display("unknown at %0t ns: blk_in_ready %b halo_rd_ready %b halo_rd_restart %b halo_wr_valid %b halo_wr_last %b pix_out_valid %b pix_out_last %b tile_idle %b",
-                 $time, blk_in_ready, halo_rd_ready, halo_rd_restart, halo_wr_valid, halo_wr_last,
-                 pix_out_valid, pix_out_last, tile_idle);
+    if (core_check) begin
+      for (int signal = 1; signal < SIGNALS; signal++) begin
+        if (core_controls[signal] !== 1'b0 && core_controls[signal] !== 1'b1) note_unknown(signal);
       end
     end
   end
 
   always @(posedge ring_clk) begin
-    if (ring_check && ^ring_out_valid === 1'bx) begin
-      unknown_count = unknown_count + 1;
-      if (unknown_count <= 10) begin
-        $display("unknown at %0t ns: ring_out_valid %b", $time, ring_out_valid);
-      end
-    end
+    if (ring_check && ring_controls[0] !== 1'b0 && ring_controls[0] !== 1'b1) note_unknown(0);
   end
+
+  function [8*16-1:0] signal_name(input integer signal);
+    case (signal)
+      8:       signal_name = "blk_in_ready";
+      7:       signal_name = "halo_rd_ready";
+      6:       signal_name = "halo_rd_restart";
+      5:       signal_name = "halo_wr_valid";
+      4:       signal_name = "halo_wr_last";
+      3:       signal_name = "pix_out_valid";
+      2:       signal_name = "pix_out_last";
+      1:       signal_name = "tile_idle";
+      default: signal_name = "ring_out_valid";
+    endcase
+  endfunction
 
   // ----------------------------------------------------------------------
   // Sequence
@@ -181,6 +210,7 @@ module rfe_tile_x_tb;
     join
 
     // STRIPE_COLS write and STATUS read on the ring
+    repeat (2) @(negedge ring_clk);
     ring_byte(8'h40);
     ring_byte(8'h00);
     ring_byte(8'h04);
@@ -196,13 +226,25 @@ module rfe_tile_x_tb;
     @(negedge ring_clk);
     ring_in_valid = 1'b0;
 
+    // The stream starts once the width has crossed to core_clk
+    repeat (4) @(negedge ring_clk);
+    feed_on = 1'b1;
     repeat (RUN_CYCLES) @(posedge core_clk);
+
+    unknown_count = 0;
+    for (int signal = 0; signal < SIGNALS; signal++) begin
+      if (unknown_cycles[signal] > 0) begin
+        $display("%0s unknown in %0d cycles, first at %0.1f ns", signal_name(signal),
+                 unknown_cycles[signal], first_unknown[signal]);
+      end
+      unknown_count = unknown_count + unknown_cycles[signal];
+    end
 
     if (unknown_count == 0 && beat_index > 0) begin
       $display("PASS %0d input beats taken, no unknown control output", beat_index);
       $finish;
     end else begin
-      $display("FAIL %0d unknown control outputs, %0d input beats taken", unknown_count, beat_index);
+      $display("FAIL %0d unknown control output cycles, %0d input beats taken", unknown_count, beat_index);
       $fatal(1);
     end
   end
