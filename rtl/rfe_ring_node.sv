@@ -5,7 +5,8 @@
 module rfe_ring_node #(
   parameter int                 REGS     = 16,
   parameter logic [REGS-1:0]    RW_MASK  = '0,
-  parameter logic [REGS*32-1:0] RW_RESET = '0
+  parameter logic [REGS*32-1:0] RW_RESET = '0,
+  parameter logic [REGS*32-1:0] RW_BITS  = '1
 ) (
   input  logic                 ring_clk,
   input  logic                 ring_rst_n,
@@ -42,15 +43,15 @@ module rfe_ring_node #(
   // ----------------------------------------------------------------------
   // Frame alignment
   // ----------------------------------------------------------------------
-  // Bytes are dropped after a reset until the first idle cycle, because a
-  // frame that was cut by the reset cannot be aligned.
+  // Bytes are dropped in reset and, if a frame was arriving when the reset
+  // ended, until the next idle cycle, because a cut frame cannot be aligned.
   logic       aligned;
   logic [2:0] byte_index;
   logic       in_frame;
 
   always_ff @(posedge ring_clk) begin
     if (!ring_reset_n) begin
-      aligned    <= 1'b0;
+      aligned    <= ~ring_in_valid;
       byte_index <= '0;
     end else if (!ring_in_valid) begin
       aligned    <= 1'b1;
@@ -60,7 +61,7 @@ module rfe_ring_node #(
     end
   end
 
-  assign in_frame = aligned & ring_in_valid;
+  assign in_frame = aligned & ring_in_valid & ring_reset_n;
 
   // ----------------------------------------------------------------------
   // Frame decode
@@ -253,17 +254,21 @@ module rfe_ring_node #(
 
   for (genvar i = 0; i < REGS; i++) begin : g_reg
     if (RW_MASK[i]) begin : g_rw
+      logic [31:0] stored;
       logic [31:0] value;
       logic [31:0] hold;
       logic [31:0] core_value;
 
+      // Bits outside RW_BITS read 0, and their flops are left without a load
       always_ff @(posedge ring_clk) begin
         if (!ring_reset_n) begin
-          value <= RW_RESET[32*i +: 32];
+          stored <= RW_RESET[32*i +: 32];
         end else if (write_fire && frame_addr == 8'(i)) begin
-          value <= write_value;
+          stored <= write_value;
         end
       end
+
+      assign value = stored & RW_BITS[32*i +: 32];
 
       always_ff @(posedge ring_clk) begin
         if (cfg_load) begin
@@ -281,7 +286,7 @@ module rfe_ring_node #(
 
       assign rw_regs[32*i +: 32]       = value;
       assign status_mirror[32*i +: 32] = '0;
-      assign cfg_core[32*i +: 32]      = core_value;
+      assign cfg_core[32*i +: 32]      = core_value & RW_BITS[32*i +: 32];
     end else begin : g_status
       logic [31:0] hold;
       logic [31:0] mirror;

@@ -65,7 +65,8 @@ module ring_tb;
     rfe_ring_node #(
       .REGS     (TILE_REGS),
       .RW_MASK  (4'b0001),
-      .RW_RESET ({96'b0, STRIPE_RESET})
+      .RW_RESET ({96'b0, STRIPE_RESET}),
+      .RW_BITS  ({96'b0, 32'h0000_01FF})
     ) u_tile_node (
       .ring_clk       (ring_clk),
       .ring_rst_n     (ring_rst_n),
@@ -287,14 +288,14 @@ module ring_tb;
     end
     checks++;
 
-    // Write and read back a read/write register
-    access(OP_WRITE, 1, 8'h00, 32'h0000_00F1, '0, "write tile 0 stripe");
+    // Write and read back a read/write register, whose bits past 8 read 0
+    access(OP_WRITE, 1, 8'h00, 32'hFFFF_FEF1, '0, "write tile 0 stripe");
     idle_cycles(8);
     if (tile_stripe(0) !== 32'hF1 || tile_stripe(1) !== STRIPE_RESET) begin
       fail($sformatf("stripe after write: %h %h", tile_stripe(0), tile_stripe(1)));
     end
     checks++;
-    expect_events(1, '{{8'h00, 32'h0000_00F1}});
+    expect_events(1, '{{8'h00, 32'hFFFF_FEF1}});
     no_events(0);
     no_events(2);
     access(OP_READ, 1, 8'h00, 32'hDEAD_BEEF, 32'h0000_00F1, "read tile 0 stripe");
@@ -445,7 +446,6 @@ module ring_tb;
     tile_status[0][63:32] = 32'h0BAD_F00D;
     repeat (6) @(negedge ring_clk);
     ring_rst_n = 1'b1;
-    idle_cycles(1);
     access(OP_READ, 1, 8'h01, 32'h0, 32'h0BAD_F00D, "first read after ring reset");
     expect_no_events();
     expect_no_frame("end");
