@@ -464,8 +464,12 @@ Stopped        accepts and discards the tile's beats, counting them
 Starting       enable requested, discards until a frame start
 =============  ====================================================================
 
-A frame start is the first beat of a block row whose first word is a header
-with ``FIRST_ROW`` set. An enable therefore takes effect only at a frame
+A disable that arrives while the splitter is between block rows of the tile
+(its last forwarded beat carried TLAST, or none was forwarded) goes from Run
+straight to Stopped. A tile that receives no further beats, as the idle
+tiles in 4K video, therefore never waits in Stopping. A frame start is the
+first beat of a block row whose first word is a header with ``FIRST_ROW``
+set. An enable therefore takes effect only at a frame
 start, so a tile never starts on mid-block data or on halo words left from
 before a stop.
 
@@ -493,7 +497,11 @@ A macro is enabled only in a cycle in which it is read or written, and never
 while its tile is stopped. When a read and a write are due in the same cycle
 the write goes first and the read follows in the next cycle. The read of
 column ``c`` for one block row follows the write of column ``c`` for the row
-above by a whole block row, so the order of the two never matters for data.
+above by a whole block row, so the order of the two never matters for data. The
+prefetch of column 0 starts at once after ``halo_rd_restart``, which the
+tile pulses ahead of the row's last block. Column 0 of the row above has been
+written by then only when the row has at least four blocks, so the smallest
+stripe width is 4.
 
 6.5 Output streams
 ------------------
@@ -550,7 +558,7 @@ Address           Name       Access  Contents
 ================  ============  ======  ==========================================================
 Address           Name          Access  Contents
 ================  ============  ======  ==========================================================
-0x00              STRIPE_COLS   RW      bits 8:0, ``W``, reset 256. Values below 2 act as 2 and above
+0x00              STRIPE_COLS   RW      bits 8:0, ``W``, reset 256. Values below 4 act as 4 and above
                                         256 as 256. The core takes a new value at a block-row start
 0x01              STATUS        RW1C    bit 0 header error, bit 1 length error, bit 2 row error;
                                         bits 15:8 ``ROWS_ABORTED``, saturating at 255, cleared by a
@@ -566,9 +574,17 @@ Addresses not listed read 0 and ignore writes.
 Configuration written on the ring reaches the core through a toggle
 synchronizer and a held bus. Status reaches the ring the same way, as a copy
 that the core refreshes continuously. A read returns a value at most 8
-``ring_clk`` cycles old. A ``TILE_ENABLE`` write in the same ring cycle as a
-block row ends acts on the next row end. A ``STATUS`` clear meeting a new
-error of the same kind leaves the bit set.
+``ring_clk`` cycles old. A ``TILE_ENABLE`` write reaches the splitter some
+core cycles after the ring frame, so whether a disable meets the row that is
+being forwarded or the gap after it is decided by the cycle in which the
+synchronized enable arrives, with the outcomes of section 6.3. A ``STATUS``
+clear meeting a new error of the same kind leaves the bit set, and a
+``DISCARDED_t`` clear meeting a discarded beat leaves the counter at 1.
+
+After a core reset the core copy of the ring registers is invalid until the
+next refresh from the ring domain. The splitter holds ``s_axis_tready`` low
+until the copy is valid, so a frame start sent right after the reset is not
+discarded by a stale ``TILE_ENABLE`` of 0.
 
 8. Clocks, resets and modes
 ===========================
