@@ -343,6 +343,7 @@ module rfe_top_tb;
   int  first_link_cycle = 0;
   int  stall_run     = 0;
   int  stall_longest = 0;
+  int  stall_cycles  = 0;
 
   int  tile_sent     [TILES];
   int  tile_rows_sent[TILES];
@@ -481,6 +482,7 @@ module rfe_top_tb;
     end
 
     if (s_axis_tvalid && !s_axis_tready) begin
+      stall_cycles++;
       stall_run++;
       if (stall_run > stall_longest) begin
         stall_longest = stall_run;
@@ -1010,6 +1012,8 @@ module rfe_top_tb;
     configure_case();
     run_pass();
     check_all_streams_complete();
+    $display("link: %0d beats from cycle %0d to %0d, %0d cycles with s_axis_tready low",
+             link_transfers, first_link_cycle, last_link_cycle, stall_cycles);
     $display("FIGURE workload_start_ns %0.1f", first_link_ns);
     $display("FIGURE workload_end_ns %0.1f", last_output_ns);
 

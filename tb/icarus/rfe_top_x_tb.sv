@@ -83,12 +83,17 @@ module rfe_top_x_tb;
   // ======================================================================
   // Unknown checks
   // ======================================================================
+  // Handshake outputs are checked from three edges into the reset, and
+  // m_axis_tlast once the minimum reset length has passed, because its
+  // output registers clear only as the pipeline behind them flushes.
   reg core_check = 1'b0;
+  reg last_check = 1'b0;
   reg ring_check = 1'b0;
   integer unknowns = 0;
 
   always @(negedge core_clk) begin
-    if (core_check && (^{s_axis_tready, m_axis_tvalid, m_axis_tlast} === 1'bx)) begin
+    if ((core_check && (^{s_axis_tready, m_axis_tvalid} === 1'bx)) ||
+        (last_check && (^m_axis_tlast === 1'bx))) begin
       unknowns = unknowns + 1;
       if (unknowns <= 10) begin
         $display("%0.1f ns: s_axis_tready %b, m_axis_tvalid %b, m_axis_tlast %b",
@@ -143,6 +148,7 @@ module rfe_top_x_tb;
         repeat (CORE_RESET_CYCLES - RESET_GRACE) @(posedge core_clk);
         #(CORE_PERIOD / 8.0);
         core_rst_n = 1'b1;
+        last_check = 1'b1;
       end
       begin
         repeat (RESET_GRACE) @(posedge ring_clk);
