@@ -437,7 +437,8 @@ Reset synchronizers      ``rfe_reset_sync``           asynchronous assertion, sy
 --------------
 
 The DMA sends in rounds: block ``j`` of every stripe before block ``j + 1`` of
-any, with the beats of a round interleaved across tiles. Each link beat
+any. Within a round the tiles take turns, one link beat each, so a tile
+receives about one beat in eight cycles and drains it in four. Each link beat
 carries ``s_axis_tdest``, the tile number. A beat waits on the link until its
 tile's buffer accepts it, so a tile that stops accepting stops the link for
 all eight. At full rate the eight tiles take eight blocks per 20 cycles,

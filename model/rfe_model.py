@@ -315,6 +315,8 @@ def tile_link_beats(tile, rows):
     beats = []
     for row_index, blocks in enumerate(rows):
         words = [(position, word) for position, block in enumerate(blocks) for word in block]
+        previous_owner = None
+        ordinal = 0
         for start in range(0, len(words), LINK_WORDS):
             chunk = words[start:start + LINK_WORDS]
             last = int(start + LINK_WORDS >= len(words))
@@ -322,13 +324,16 @@ def tile_link_beats(tile, rows):
             for i, (_, word) in enumerate(chunk):
                 data |= word << (BEAT_BITS * i)
             keep = (1 << (8 * len(chunk))) - 1
-            key = (row_index, chunk[0][0], tile)
+            owner = chunk[0][0]
+            ordinal = ordinal + 1 if owner == previous_owner else 0
+            previous_owner = owner
+            key = (row_index, owner, ordinal, tile)
             beats.append((key, LinkBeat(last, tile, keep, data)))
     return beats
 
 
 def dma_order(tile_rows):
-    """Link beats in rounds ordered by block row, block and tile. Python's sort is stable."""
+    """Link beats in rounds by block row and block, interleaved beat by beat across tiles."""
     beats = []
     for tile, rows in sorted(tile_rows.items()):
         beats.extend(tile_link_beats(tile, rows))

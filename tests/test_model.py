@@ -413,7 +413,12 @@ def test_dma_order(mixed_top):
         owners = []
         for row, blocks in enumerate(rows):
             words = [(row, position) for position, block in enumerate(blocks) for _ in block]
-            owners.extend(words[start] for start in range(0, len(words), 4))
+            previous = None
+            ordinal = 0
+            for start in range(0, len(words), 4):
+                ordinal = ordinal + 1 if words[start] == previous else 0
+                previous = words[start]
+                owners.append(words[start] + (ordinal,))
         starts[tile] = iter(owners)
     for beat in mixed_top.link:
         keys.append(next(starts[beat.dest]) + (beat.dest,))
@@ -431,11 +436,11 @@ def test_output_slots(mixed_top):
                 assert (data >> (32 * j)) & ((1 << 30) - 1) == (pixels >> (30 * j)) & ((1 << 30) - 1)
 
 
-def test_dma_order_is_stable_within_a_block():
+def test_dma_order_interleaves_beats_of_a_round():
     frame = scenes.random_full_range_block(np.random.default_rng(21))
     rows = [[encode_block(frame)[0]] * 2]
     link = dma_order({0: rows, 1: rows})
-    assert [beat.dest for beat in link][:4] == [0, 0, 0, 0]
+    assert [beat.dest for beat in link][:4] == [0, 1, 0, 1]
     assert split_link(link) == {0: flatten_rows(rows), 1: flatten_rows(rows)}
 
 
