@@ -145,14 +145,28 @@ module rfe_halo_port
   always_ff @(posedge core_clk) begin
     for (int i = 0; i < 4; i++) begin
       if (row_push && wr_base == 3'(i)) begin
-        wr_beat[i]      <= row_data[HALO_BITS-1:0];
-        wr_beat_last[i] <= 1'b0;
+        wr_beat[i] <= row_data[HALO_BITS-1:0];
       end else if (row_push && wr_base + 3'd1 == 3'(i)) begin
-        wr_beat[i]      <= row_data[2*HALO_BITS-1:HALO_BITS];
-        wr_beat_last[i] <= row_last;
+        wr_beat[i] <= row_data[2*HALO_BITS-1:HALO_BITS];
       end else if (wr_pop && i < 3) begin
-        wr_beat[i]      <= wr_beat[i+1];
-        wr_beat_last[i] <= wr_beat_last[i+1];
+        wr_beat[i] <= wr_beat[i+1];
+      end
+    end
+  end
+
+  // The last flags are reset, since halo_wr_last is a control output
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      wr_beat_last <= '0;
+    end else begin
+      for (int i = 0; i < 4; i++) begin
+        if (row_push && wr_base == 3'(i)) begin
+          wr_beat_last[i] <= 1'b0;
+        end else if (row_push && wr_base + 3'd1 == 3'(i)) begin
+          wr_beat_last[i] <= row_last;
+        end else if (wr_pop && i < 3) begin
+          wr_beat_last[i] <= wr_beat_last[i+1];
+        end
       end
     end
   end

@@ -111,13 +111,7 @@ module rfe_window_network
   logic         desc_take;
   logic         walk_finish;
 
-  assign desc_flags = '{
-    first_row: desc_first_row,
-    first_col: desc_first_col,
-    last_col:  desc_last_col,
-    col_zero:  desc_col_zero,
-    row_end:   desc_row_end
-  };
+  assign desc_flags = {desc_first_row, desc_first_col, desc_last_col, desc_col_zero, desc_row_end};
 
   // ----------------------------------------------------------------------
   // Store reads
