@@ -88,10 +88,15 @@ module rfe_tile_tb;
   wire  core_in_reset = !core_rst_seen_1 && !core_rst_seen_2;
   wire  ring_in_reset = !ring_rst_seen_1 && !ring_rst_seen_2;
 
+  // Outputs are judged only once the first reset has acted, because
+  // netlist runs start from random flop states.
+  logic core_reset_acted = 1'b0;
+
   always @(posedge core_clk) begin
     core_cycle      <= core_cycle + 1;
     core_rst_seen_1 <= core_rst_n;
     core_rst_seen_2 <= core_rst_seen_1;
+    if (core_in_reset) core_reset_acted <= 1'b1;
   end
 
   always @(posedge ring_clk) begin
@@ -308,7 +313,7 @@ module rfe_tile_tb;
     blk_random <= next_random(blk_random ^ seed);
     blk_gap    <= stalls && (blk_random[7:0] < 8'd77);
 
-    if (core_in_reset || blk_epoch != epoch) begin
+    if (core_in_reset || !core_reset_acted || blk_epoch != epoch) begin
       blk_epoch      <= epoch;
       blk_index      <= 0;
       blk_last_count <= 0;
@@ -373,7 +378,7 @@ module rfe_tile_tb;
     pix_random    <= next_random(pix_random ^ seed);
     pix_ready_gap <= stalls && (pix_random[7:0] < 8'd77);
 
-    if (core_in_reset || pix_epoch != epoch) begin
+    if (core_in_reset || !core_reset_acted || pix_epoch != epoch) begin
       pix_epoch      <= epoch;
       pix_index      <= 0;
       pix_last_count <= 0;
@@ -425,7 +430,7 @@ module rfe_tile_tb;
   logic [40:0] halo_shown_beat;
 
   always @(posedge core_clk) begin
-    if (core_in_reset || halo_epoch != epoch) begin
+    if (core_in_reset || !core_reset_acted || halo_epoch != epoch) begin
       halo_epoch      <= epoch;
       halo_index      <= 0;
       halo_last_count <= 0;
@@ -479,22 +484,22 @@ module rfe_tile_tb;
 
     // halo_rd_restart is a one-cycle pulse while halo_rd_ready is low
     restart_seen <= (halo_rd_restart === 1'b1);
-    if (halo_rd_restart === 1'b1 && halo_rd_ready !== 1'b0) begin
+    if (core_reset_acted && halo_rd_restart === 1'b1 && halo_rd_ready !== 1'b0) begin
       fail("halo_rd_restart pulsed while halo_rd_ready is high");
     end
-    if (halo_rd_restart === 1'b1 && restart_seen) begin
+    if (core_reset_acted && halo_rd_restart === 1'b1 && restart_seen) begin
       fail("halo_rd_restart held for more than one cycle");
     end
 
     // An idle tile holds no block and asserts no valid
-    if (tile_idle === 1'b1 && (pix_out_valid === 1'b1 || halo_wr_valid === 1'b1)) begin
+    if (core_reset_acted && tile_idle === 1'b1 && (pix_out_valid === 1'b1 || halo_wr_valid === 1'b1)) begin
       fail("tile_idle high while an output valid is asserted");
     end
 
     // Two cycles are allowed for the idle flag to follow an accepted beat
     blk_index_1 <= blk_index;
     blk_index_2 <= blk_index_1;
-    if (core_in_reset || !stream_live || blk_epoch != epoch || blk_index < blk_index_2) begin
+    if (core_in_reset || !core_reset_acted || !stream_live || blk_epoch != epoch || blk_index < blk_index_2) begin
       held_block <= 0;
     end else begin
       int block;
