@@ -46,6 +46,16 @@ read_slang {*}$slang_args {*}$::env(RFE_FILES)
 setattr -unset init
 hierarchy -check -top $design
 
+# read_slang leaves the hardened block's own localparams and generate
+# indices on its instances, which the netlist readers of the back end
+# reject, so they are removed.
+foreach module $blackboxes {
+  set cell_text [tee -q -s result.string dump t:$module]
+  foreach {match name} [regexp -all -inline {parameter \\(\S+)} $cell_text] {
+    setparam -unset $name t:$module
+  }
+}
+
 # ----------------------------------------------------------------------
 # Generic synthesis
 # ----------------------------------------------------------------------
