@@ -210,8 +210,8 @@ module rfe_header_parser
                       & (head_data[55:52] == 4'd0);
 
   always_comb begin
-    if (stripe_cols < LEN_BITS'(2)) begin
-      clamped_width = LEN_BITS'(2);
+    if (stripe_cols < LEN_BITS'(MIN_STRIPE_COLS)) begin
+      clamped_width = LEN_BITS'(MIN_STRIPE_COLS);
     end else if (stripe_cols > LEN_BITS'(MAX_STRIPE_COLS)) begin
       clamped_width = LEN_BITS'(MAX_STRIPE_COLS);
     end else begin

@@ -33,6 +33,7 @@ package rfe_pkg;
   // ----------------------------------------------------------------------
   localparam int STORE_BLOCKS    = 2;
   localparam int SLOT_BITS       = (STORE_BLOCKS > 1) ? $clog2(STORE_BLOCKS) : 1;
+  localparam int MIN_STRIPE_COLS = 4;
   localparam int MAX_STRIPE_COLS = 256;
   localparam int HALO_BITS       = 40;
   localparam int PIXEL_BITS      = 30;

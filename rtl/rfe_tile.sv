@@ -40,9 +40,10 @@ module rfe_tile
   output logic                        ring_out_valid
 );
 
-  localparam int                 RING_REGS     = 3;
+  localparam int                      RING_REGS     = 3;
   localparam logic [RING_REGS-1:0]    RING_RW_MASK  = 3'b001;
   localparam logic [RING_REGS*32-1:0] RING_RW_RESET = {32'd0, 32'd0, 32'(MAX_STRIPE_COLS)};
+  localparam logic [RING_REGS*32-1:0] RING_RW_BITS  = {32'd0, 32'd0, 32'h0000_01FF};
 
   assign scan_out = '0;
 
@@ -72,7 +73,8 @@ module rfe_tile
   rfe_ring_node #(
     .REGS     (RING_REGS),
     .RW_MASK  (RING_RW_MASK),
-    .RW_RESET (RING_RW_RESET)
+    .RW_RESET (RING_RW_RESET),
+    .RW_BITS  (RING_RW_BITS)
   ) u_ring_node (
     .ring_clk       (ring_clk),
     .ring_rst_n     (ring_rst_n),

@@ -320,11 +320,11 @@ module rfe_header_parser_tb;
       int width;
       case (row % 50)
         3:       setting = 0;
-        4:       setting = 1;
+        4:       setting = 3;
         5:       setting = 300;
-        default: setting = 2 + random_below(7);
+        default: setting = MIN_STRIPE_COLS + random_below(6);
       endcase
-      width = (setting < 2) ? 2 : (setting > MAX_STRIPE_COLS) ? MAX_STRIPE_COLS : setting;
+      width = (setting < MIN_STRIPE_COLS) ? MIN_STRIPE_COLS : (setting > MAX_STRIPE_COLS) ? MAX_STRIPE_COLS : setting;
       row_width_setting[row] = setting;
       row_first_beat[row]    = beats.size();
       add_row(row, width);
