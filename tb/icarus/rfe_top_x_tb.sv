@@ -18,6 +18,9 @@ module rfe_top_x_tb;
   localparam int  RING_RESET_CYCLES = 8;
   localparam int  RESET_GRACE       = 3;
   localparam int  RUN_CORE_CYCLES   = 3000;
+  localparam int  RING_SETTLE       = 20;
+  localparam int  LINK_DEPTH        = 4096;
+  localparam      CASE_DIR          = "tests/cases/top_edges";
 
   // ======================================================================
   // Ports and design
@@ -112,6 +115,42 @@ module rfe_top_x_tb;
   end
 
   // ======================================================================
+  // Link traffic
+  // ======================================================================
+  reg [291:0] link_mem [0:LINK_DEPTH-1];
+  reg [31:0]  meta_mem [0:18];
+  reg         link_run    = 1'b0;
+  integer     link_next   = 0;
+  integer     pixel_beats = 0;
+  integer     tile;
+  integer     stream;
+
+  initial begin
+    $readmemh({CASE_DIR, "/meta.hex"}, meta_mem);
+    $readmemh({CASE_DIR, "/link.hex"}, link_mem, 0, meta_mem[0] - 1);
+  end
+
+  // Beats change on the falling edge and are counted a quarter period
+  // later, ahead of the rising edge that takes them.
+  always @(negedge core_clk) begin
+    if (link_run && link_next < meta_mem[0]) begin
+      s_axis_tvalid = 1'b1;
+      {s_axis_tlast, s_axis_tdest, s_axis_tkeep, s_axis_tdata} = link_mem[link_next];
+    end else begin
+      s_axis_tvalid = 1'b0;
+    end
+    #(CORE_PERIOD / 4.0);
+    if (s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1) begin
+      link_next = link_next + 1;
+    end
+    for (stream = 0; stream < TILES; stream = stream + 1) begin
+      if (m_axis_tvalid[stream] === 1'b1) begin
+        pixel_beats = pixel_beats + 1;
+      end
+    end
+  end
+
+  // ======================================================================
   // Ring write
   // ======================================================================
   task ring_write(input [3:0] hop, input [7:0] address, input [31:0] data);
@@ -159,10 +198,22 @@ module rfe_top_x_tb;
       end
     join
 
-    // every tile enabled, with the link idle
+    // configuration of the case, every tile enabled
     repeat (4) @(posedge ring_clk);
+    for (tile = 0; tile < TILES; tile = tile + 1) begin
+      ring_write(tile + 1, 8'h00, meta_mem[10 + tile]);
+    end
     ring_write(4'd0, 8'h00, 32'h0000_00ff);
+    repeat (RING_SETTLE) @(posedge ring_clk);
+
+    // one pass of the link, then the streams drain
+    link_run = 1'b1;
     repeat (RUN_CORE_CYCLES) @(posedge core_clk);
+    $display("%0d of %0d link beats taken, %0d pixel beats out", link_next, meta_mem[0], pixel_beats);
+    if (link_next != meta_mem[0]) begin
+      unknowns = unknowns + 1;
+      $display("FAIL: link stopped at beat %0d", link_next);
+    end
 
     if (unknowns == 0) begin
       $display("PASS: control outputs known after reset");
