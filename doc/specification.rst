@@ -567,7 +567,7 @@ Address           Name          Access  Contents
 0x02              BLOCK_COUNT   RO      blocks completed by the window network, 32 bits, wrapping
 ================  ============  ======  ==========================================================
 
-Addresses not listed read 0 and ignore writes.
+Addresses and bits not listed read 0 and ignore writes, in the top's node as in the tiles'.
 
 7.4 Ring accesses against core traffic
 --------------------------------------
