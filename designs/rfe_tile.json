@@ -16,26 +16,64 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "ring_clk", "period_ns": 10, "target_ns": 10}
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10,
+      "target_ns": 10
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
   "more_resets": [
-    {"port": "ring_rst_n", "active": "low", "sync": true}
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": true
+    }
   ],
   "bench": {
     "top": "rfe_tile_tb",
-    "files": ["tb/rfe_tile_tb*.sv"],
+    "files": [
+      "tb/rfe_tile_tb*.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
-    "plusargs": ["+test=workload", "+test=latency", "+test=stalls", "+test=escapes", "+test=edges",
-                 "+test=errors", "+test=resets", "+test=ring", "+test=standby"]
+    "data": [
+      "tests/cases"
+    ],
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=stalls",
+      "+test=escapes",
+      "+test=edges",
+      "+test=errors",
+      "+test=resets",
+      "+test=ring",
+      "+test=standby",
+      "+test=widths"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/rfe_model.py",
   "macros": [],
   "platform": "asap7",
-  "flow": {"config": "flow/config/rfe_tile.tcl", "sdc": ["constraints/rfe_tile.sdc"]},
+  "flow": {
+    "config": "flow/config/rfe_tile.tcl",
+    "sdc": [
+      "constraints/rfe_tile.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

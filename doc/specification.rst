@@ -573,7 +573,9 @@ Addresses and bits not listed read 0 and ignore writes, in the top's node as in 
 --------------------------------------
 
 Configuration written on the ring reaches the core through a toggle
-synchronizer and a held bus. Status reaches the ring the same way, as a copy
+synchronizer and a held bus, at most 8 ``ring_clk`` cycles after the last
+byte of its frame. Software must wait that long before it sends data that
+depends on the new value. Status reaches the ring the same way, as a copy
 that the core refreshes continuously. A read returns a value at most 8
 ``ring_clk`` cycles old. A ``TILE_ENABLE`` write reaches the splitter some
 core cycles after the ring frame, so whether a disable meets the row that is

@@ -18,6 +18,7 @@ module rfe_ring_node #(
   input  logic                 core_clk,
   input  logic                 core_rst_n,
   output logic [REGS*32-1:0]   cfg_core,
+  output logic                 cfg_valid,
   // Status of a read/write address is not used
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [REGS*32-1:0]   status_core,
@@ -190,6 +191,16 @@ module rfe_ring_node #(
       cfg_seen <= 1'b0;
     end else if (cfg_capture) begin
       cfg_seen <= cfg_req_sync2;
+    end
+  end
+
+  // The core copy holds reset values until the first capture after a core
+  // reset, so its users wait for this flag.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      cfg_valid <= 1'b0;
+    end else if (cfg_capture) begin
+      cfg_valid <= 1'b1;
     end
   end
 

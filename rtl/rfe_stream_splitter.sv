@@ -26,6 +26,7 @@ module rfe_stream_splitter
 
   // Control and status
   input  logic [TILES-1:0]     tile_enable,
+  input  logic                 config_valid,
   input  logic [TILES-1:0]     discard_clear,
   input  logic                 keep_error_clear,
   output logic [TILES-1:0]     tile_running,
@@ -87,7 +88,7 @@ module rfe_stream_splitter
       if (head_free) begin
         head_valid    <= spare_valid || link_accept;
         spare_valid   <= 1'b0;
-        s_axis_tready <= 1'b1;
+        s_axis_tready <= config_valid;
       end else if (link_accept) begin
         spare_valid   <= 1'b1;
         s_axis_tready <= 1'b0;

@@ -64,11 +64,18 @@ module rfe_tile
   /* verilator lint_on UNUSEDSIGNAL */
   logic [RING_REGS*32-1:0] status_core;
   logic                    wr_core_valid;
+  logic                    config_valid;
+  logic                    blk_in_offer;
+  logic                    control_ready;
   logic [7:0]              wr_core_addr;
   logic [31:0]             status;
   logic [31:0]             blocks_done;
 
   assign status_core = {blocks_done, status, 32'd0};
+
+  // No beat is taken until the core copy of STRIPE_COLS is valid again
+  assign blk_in_offer = blk_in_valid & config_valid;
+  assign blk_in_ready = control_ready & config_valid;
 
   rfe_ring_node #(
     .REGS     (RING_REGS),
@@ -85,6 +92,7 @@ module rfe_tile
     .core_clk       (core_clk),
     .core_rst_n     (rst_n),
     .cfg_core       (cfg_core),
+    .cfg_valid      (config_valid),
     .status_core    (status_core),
     .wr_core_valid  (wr_core_valid),
     .wr_core_addr   (wr_core_addr),
@@ -126,7 +134,7 @@ module rfe_tile
     .clk            (front_clk),
     .rst_n          (rst_n),
     .in_data        (blk_in_data),
-    .in_valid       (blk_in_valid),
+    .in_valid       (blk_in_offer),
     .in_last        (blk_in_last),
     .in_ready       (parser_ready),
     .hold_last      (hold_last),
@@ -255,9 +263,9 @@ module rfe_tile
     .front_clk       (front_clk),
     .back_clk        (back_clk),
     .back_on         (back_on),
-    .blk_in_valid    (blk_in_valid),
+    .blk_in_valid    (blk_in_offer),
     .parser_ready    (parser_ready),
-    .blk_in_ready    (blk_in_ready),
+    .blk_in_ready    (control_ready),
     .hold_last       (hold_last),
     .input_empty     (input_empty),
     .block_valid     (block_valid),

@@ -61,6 +61,7 @@ module rfe_top
   logic                   ring_valid [TILES+1];
   logic [TOP_REGS*32-1:0] status_core;
   logic                   ring_write_valid;
+  logic                   config_valid;
   logic [7:0]             ring_write_addr;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [TOP_REGS*32-1:0] config_core;
@@ -70,7 +71,8 @@ module rfe_top
   rfe_ring_node #(
     .REGS     (TOP_REGS),
     .RW_MASK  (16'h0001),
-    .RW_RESET ('0)
+    .RW_RESET ('0),
+    .RW_BITS  ({{(TOP_REGS-1)*32{1'b0}}, 32'h0000_00FF})
   ) u_ring_node (
     .ring_clk       (ring_clk),
     .ring_rst_n     (ring_rst_n_sync),
@@ -81,6 +83,7 @@ module rfe_top
     .core_clk       (core_clk),
     .core_rst_n     (core_rst_n_sync),
     .cfg_core       (config_core),
+    .cfg_valid      (config_valid),
     .status_core    (status_core),
     .wr_core_valid  (ring_write_valid),
     .wr_core_addr   (ring_write_addr),
@@ -145,6 +148,7 @@ module rfe_top
     .blk_last         (blk_last),
     .blk_ready        (blk_ready),
     .tile_enable      (tile_enable),
+    .config_valid     (config_valid),
     .discard_clear    (discard_clear),
     .keep_error_clear (keep_error_clear),
     .tile_running     (tile_running),

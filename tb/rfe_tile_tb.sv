@@ -682,12 +682,12 @@ module rfe_tile_tb;
   // ----------------------------------------------------------------------
   // Case flow
   // ----------------------------------------------------------------------
-  // STRIPE_COLS crosses to core_clk and is taken at the next block-row
-  // start, so the stream waits a few ring cycles after the write.
+  // STRIPE_COLS reaches the core at most 8 ring cycles after its frame and
+  // is taken at the next block-row start, so the stream waits 10.
   task automatic configure_case(input string name);
     load_case(name);
     ring_write(ADDR_STRIPE_COLS, case_stripe_cols);
-    ring_wait(4);
+    ring_wait(10);
   endtask
 
   task automatic start_stream();
