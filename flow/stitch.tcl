@@ -1,0 +1,229 @@
+# ======================================================================
+# stitch.tcl  Scan chain stitching by placement
+# ======================================================================
+
+source flow/common.tcl
+load_stage
+read_constraints func
+
+set block [ord::get_db_block]
+set stem  [file rootname $::env(RFE_OUT)]
+
+# ----------------------------------------------------------------------
+# Flops by clock domain
+# ----------------------------------------------------------------------
+# The D source of a flop is the flop whose output reaches D through
+# inverters and buffers alone. It tells the planner which flop a
+# synchronizer's first stage feeds.
+proc d_source {inst} {
+  set net [[$inst findITerm D] getNet]
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return "-"
+    }
+    set master [[$driver getMaster] getName]
+    if {[regexp {^(SDF|DFF)} $master]} {
+      return [$driver getName]
+    }
+    if {![regexp {^(INV|BUF|HB)} $master]} {
+      return "-"
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return "-"
+}
+
+set flop_table [open $stem.flops.tsv w]
+set skipped 0
+foreach {clock count} $scan_chains {
+  foreach cell [all_registers -clock [get_clocks $clock] -cells -edge_triggered] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {![string match SDF* [[$inst getMaster] getName]]} {
+      puts "Left out of the chains, not a scan flop: [$inst getName] ([[$inst getMaster] getName])"
+      incr skipped
+      continue
+    }
+    set box [$inst getBBox]
+    puts $flop_table [join [list $clock [$inst getName] \
+      [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+      [microns [expr {([$box yMin] + [$box yMax]) / 2}]] [d_source $inst]] \t]
+  }
+}
+close $flop_table
+
+set port_table [open $stem.ports.tsv w]
+foreach bterm [$block getBTerms] {
+  if {[regexp {^scan_(in|out)(\[\d+\])?$} [$bterm getName]]} {
+    set box [$bterm getBBox]
+    puts $port_table [join [list [$bterm getName] \
+      [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+      [microns [expr {([$box yMin] + [$box yMax]) / 2}]]] \t]
+  }
+}
+close $port_table
+
+# ----------------------------------------------------------------------
+# Chain plan
+# ----------------------------------------------------------------------
+puts [exec python3 flow/stitch_chains.py --design $design --flops $stem.flops.tsv --ports $stem.ports.tsv \
+  --chains $scan_chains --max $scan_chain_max --plan $stem.plan.tsv --json $stem.chains.json]
+
+# ----------------------------------------------------------------------
+# Scan enable root
+# ----------------------------------------------------------------------
+# buffer_ports put one buffer behind each input, so the enable tree
+# starts at that buffer's output when there is one.
+proc port_root {name} {
+  set net [[[ord::get_db_block] findBTerm $name] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      return [[[$iterm getInst] findITerm Y] getNet]
+    }
+  }
+  return $net
+}
+
+proc output_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_$pin"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+proc tie_driven {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set scan_enable [port_root scan_en]
+
+# ----------------------------------------------------------------------
+# Chains
+# ----------------------------------------------------------------------
+set plan [open $stem.plan.tsv r]
+set stitched 0
+while {[gets $plan line] >= 0} {
+  set fields   [split $line \t]
+  set scan_in  [lindex $fields 2]
+  set scan_out [lindex $fields 3]
+  set previous [port_root $scan_in]
+  foreach name [lrange $fields 4 end] {
+    set inst [$block findInst $name]
+    set si   [$inst findITerm SI]
+    $si disconnect
+    $si connect $previous
+    set previous [output_net $inst QN]
+    incr stitched
+  }
+
+  # The RTL ties scan_out low: the tie's loads move to the last flop.
+  set port_net [[$block findBTerm $scan_out] getNet]
+  set moved 0
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set buffer_input [[$iterm getInst] findITerm A]
+      $buffer_input disconnect
+      $buffer_input connect $previous
+      set moved 1
+    }
+  }
+  if {!$moved} {
+    foreach iterm [$port_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        $iterm disconnect
+      }
+    }
+    [$block findBTerm $scan_out] connect $previous
+  }
+}
+close $plan
+puts "Stitched $stitched flops, $skipped flops left out"
+
+# ----------------------------------------------------------------------
+# Clock gate test enables
+# ----------------------------------------------------------------------
+set gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set se [$inst findITerm SE]
+  if {[$se getNet] eq "NULL" || [tie_driven [$se getNet]]} {
+    $se disconnect
+    $se connect $scan_enable
+    incr gates
+  }
+}
+puts "Clock gates moved to scan_en: $gates"
+
+# Ties left without a load
+set removed 0
+foreach inst [$block getInsts] {
+  if {![string match TIE* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set loads 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL"} {
+      set loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+    }
+  }
+  if {$loads == 0} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $net ne "NULL"} {
+        $iterm disconnect
+        odb::dbNet_destroy $net
+      }
+    }
+    odb::dbInst_destroy $inst
+    incr removed
+  }
+}
+puts "Removed $removed unused tie cells"
+
+# ----------------------------------------------------------------------
+# Repair and legalisation
+# ----------------------------------------------------------------------
+# Case analysis is lifted while the new scan nets are buffered, since
+# repair_design passes over a constant net.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+set_dont_use [get_lib_cells $dont_use]
+estimate_parasitics -placement
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design
+read_constraints func
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------
+set channel [open $stem.rpt w]
+puts $channel [format "worst_slack_ps     %.1f" [expr {[sta::worst_slack_cmd max] * 1e12}]]
+puts $channel [format "tns_ps             %.1f" [expr {[sta::total_negative_slack_cmd max] * 1e12}]]
+puts $channel [format "hold_slack_ps      %.1f" [expr {[sta::worst_slack_cmd min] * 1e12}]]
+puts $channel [format "stitched_flops     %d"   $stitched]
+puts $channel [format "unchained_flops    %d"   $skipped]
+puts $channel [format "clock_gates_on_se  %d"   $gates]
+close $channel
+puts [exec cat $stem.rpt]
+
+save_stage
+write_verilog -remove_cells [list TAPCELL*] $stem.v
