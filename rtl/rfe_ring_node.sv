@@ -281,8 +281,12 @@ module rfe_ring_node #(
 
       assign value = stored & RW_BITS[32*i +: 32];
 
+      // A ring reset loads the reset value, because the core may capture the
+      // held bus when the reset returns the toggle to 0.
       always_ff @(posedge ring_clk) begin
-        if (cfg_load) begin
+        if (!ring_reset_n) begin
+          hold <= RW_RESET[32*i +: 32] & RW_BITS[32*i +: 32];
+        end else if (cfg_load) begin
           hold <= value;
         end
       end

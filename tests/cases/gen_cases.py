@@ -239,11 +239,18 @@ def tile_small(root):
 # ----------------------------------------------------------------------
 # Top cases
 # ----------------------------------------------------------------------
+# The link carries 2.5 beats a block per tile at 20 cycles a block. A stripe
+# row also spends a partial beat at its end and emits one block fewer than
+# it receives, so the top's full-load frame is held to 600 bits a block.
+TOP_WORKLOAD_BITS = 600
+
+
 def top_workload(root):
-    width, rows = 16, 3
+    width, rows = 32, 3
     block_cols = TILES * (width - 1) + 1
     weights = shared_column_weights(width, block_cols)
-    frame, sigma, _ = scenes.noisy_high_gain_frame(rows, block_cols, seed=81, weights=weights)
+    frame, sigma, _ = scenes.noisy_high_gain_frame(rows, block_cols, seed=81, weights=weights,
+                                                   target_bits=TOP_WORKLOAD_BITS)
     result = run_top(frame, [width] * TILES, 0xFF)
     write_top_case(root / "top_workload", result, rows)
     return top_block_bits(result), f"noise sigma {sigma:.2f}"
