@@ -188,3 +188,6 @@ FORCE:
 
 # Back end stages, clock tree to GDS
 -include flow/backend.mk
+
+# Four-state simulations and CI flow checks
+-include flow/checks.mk

@@ -33,6 +33,9 @@ if {$place_repair_timing} {
 }
 
 detailed_placement
+
+# Port buffers and repair cells arrive without supply connections
+global_connect
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
