@@ -641,7 +641,7 @@ drops frames that arrive during a ring reset.
 Scan chains are stitched after synthesis. A chain holds flip-flops of one
 clock domain. Each top-level chain joins tile chains or the top's own
 flip-flops and is at most 1,200 flip-flops long. The chain counts are in
-``rfe_pkg``: ``TILE_SCAN_CHAINS`` for the tile and ``TOP_SCAN_CHAINS`` for the
+``rfe_pkg``: ``TILE_SCAN_CHAINS`` (9: eight of core_clk and one of ring_clk) for the tile and ``TOP_SCAN_CHAINS`` (12: eleven and one) for the
 top's own flip-flops. The top's scan ports are the tiles' chains followed by
 its own.
 

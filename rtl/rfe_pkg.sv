@@ -51,7 +51,7 @@ package rfe_pkg;
   // ----------------------------------------------------------------------
   // Scan chains
   // ----------------------------------------------------------------------
-  localparam int TILE_SCAN_CHAINS = 8;
+  localparam int TILE_SCAN_CHAINS = 9;
   localparam int TOP_SCAN_CHAINS  = 12;
   localparam int TOP_SCAN_PORTS   = TILES * TILE_SCAN_CHAINS + TOP_SCAN_CHAINS;
 
