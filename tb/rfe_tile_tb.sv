@@ -684,7 +684,11 @@ module rfe_tile_tb;
   // ----------------------------------------------------------------------
   // STRIPE_COLS reaches the core at most 8 ring cycles after its frame and
   // is taken at the next block-row start, so the stream waits 10.
+  // The feed is stopped before the vectors are replaced, because a longer
+  // case would otherwise reopen blk_in_valid at the old beat index.
   task automatic configure_case(input string name);
+    @(negedge core_clk);
+    feed_on = 1'b0;
     load_case(name);
     ring_write(ADDR_STRIPE_COLS, case_stripe_cols);
     ring_wait(10);
