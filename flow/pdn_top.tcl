@@ -23,7 +23,7 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.256 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.256 -pitch 5.4  -offset 2.0
 add_pdn_stripe -grid top -layer M8 -width $bump_width -spacing $bump_spacing -pitch $bump_pitch -offset 12.0
 add_pdn_stripe -grid top -layer M9 -width $bump_width -spacing $bump_spacing -pitch $bump_pitch -offset 12.0
 add_pdn_connect -grid top -layers {M1 M2}
