@@ -92,9 +92,14 @@ module rfe_halo_port
     end
   end
 
+  // Beats are written through constant selects. Yosys turns a variable
+  // part-select write into a shift by a negative offset, and the Verilog it
+  // writes for that shift reads back as zero in Verilator.
   always_ff @(posedge core_clk) begin
-    if (rd_fire) begin
-      word_data[HALO_BITS*rd_beat +: HALO_BITS] <= halo_rd_data;
+    for (int beat = 0; beat < 4; beat++) begin
+      if (rd_fire && rd_beat == 2'(beat)) begin
+        word_data[HALO_BITS*beat +: HALO_BITS] <= halo_rd_data;
+      end
     end
   end
 
