@@ -194,13 +194,20 @@ module rfe_ring_node #(
     end
   end
 
-  // The core copy holds reset values until the first capture after a core
-  // reset, so its users wait for this flag.
+  // The first capture after a core reset is only acknowledged, because its
+  // held bus may have been loaded before a ring reset that was asserted
+  // during the core reset. The copy keeps its reset values and becomes valid
+  // on the second capture, which the ring side loads only after it has seen
+  // the core out of reset.
+  logic cfg_flushed;
+
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      cfg_valid <= 1'b0;
+      cfg_flushed <= 1'b0;
+      cfg_valid   <= 1'b0;
     end else if (cfg_capture) begin
-      cfg_valid <= 1'b1;
+      cfg_flushed <= 1'b1;
+      cfg_valid   <= cfg_flushed;
     end
   end
 
@@ -294,7 +301,7 @@ module rfe_ring_node #(
       always_ff @(posedge core_clk) begin
         if (!core_rst_n) begin
           core_value <= RW_RESET[32*i +: 32];
-        end else if (cfg_capture) begin
+        end else if (cfg_capture && cfg_flushed) begin
           core_value <= hold;
         end
       end
