@@ -585,7 +585,11 @@ clear meeting a new error of the same kind leaves the bit set, and a
 ``DISCARDED_t`` clear meeting a discarded beat leaves the counter at 1.
 
 After a core reset the core copy of the ring registers is invalid until the
-next refresh from the ring domain. The splitter holds ``s_axis_tready`` low
+first refresh that the ring domain starts after it has seen the core leave
+reset. The core only acknowledges the refresh that was pending during the
+reset, because that one may carry a value loaded before a ring reset that was
+asserted during the core reset. A ring reset asserted before the core reset
+ends therefore leaves every tile in Stopped. The splitter holds ``s_axis_tready`` low
 until the copy is valid, so a frame start sent right after the reset is not
 discarded by a stale ``TILE_ENABLE`` of 0.
 
