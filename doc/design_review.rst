@@ -29,13 +29,13 @@ DR-3    high      block 0 emitting columns -2 to 5 repeats 8 columns at each  bl
                   seam from a wrong carry and loses the frame's last two      columns 0 to 5, a last-column block two more columns         pytest against the stripes
                   columns
 DR-4    high      the Rice parameter taken after DPCM reconstruction makes    the cycle after the locate forms ``u``, updates a            tile workload throughput, placed timing of the
-                  each sample wait a cycle, 32 cycles a plane               residual-only context and registers ``k`` two ahead          decoder loops at SS
+                  each sample wait a cycle, 32 cycles a plane                 residual-only context and registers ``k`` two ahead          decoder loops at SS
 DR-5    high      a core reset with tiles gated gives them no clock edge,     every clock gate's enable includes its domain's reset,       top resets (tiles disabled during a core reset,
                   so stale state survives into the next shot                  and minimum reset lengths count ungated cycles               then enabled), four-state simulations
 DR-6    high      closing the gate on a disable mid-block freezes valid       disable is a request taken at the block-row end, discarded   top ring (disable in each cycle of a block, beats
                   and ready, repeating or losing beats and writing a          beats are counted, the gate closes only when drained, and    for a disabled tile), RTL assertion on macro
                   macro of a stopped tile                                     tile-side handshakes are masked by the gate state            enables
-DR-7    high      blocks of 256 bits every 8 cycles are taken faster than     the tile holds ``blk_in_ready`` on a block's last beat        tile latency (every block, trains of minimum
+DR-7    high      blocks of 256 bits every 8 cycles are taken faster than     the tile holds ``blk_in_ready`` on a block's last beat       tile latency (every block, trains of minimum
                   emitted, so latency grows past 46 cycles                    until the block can meet 24 cycles                           blocks), ``bench_latency_cycles``
 DR-8    medium    ``s_axis_tready`` from TDEST has -80 ps before any logic,   two-entry input slice with registered ready, TDEST routed    signoff timing of the top in func mode, flat timing
                   and ``m_axis_tready`` must cross 400 um in 400 ps           a cycle later, skid buffers with registered ready            script
@@ -49,8 +49,8 @@ DR-12   medium    one source point a bump reads about 2.9% drop against the   ``
                   top's 2.0%
 DR-13   low       the first window of a block needs rows -2 and -1 of block   the carry holds four columns of ten rows                     tile edges, tile workload
                   ``k - 1``, which the carry lacked
-DR-14   low       the kit's fakeram model writes by OR, so a read returns the  the project's own simulations use an overwrite model         top workload (three block rows rewrite every word)
-                  OR of every row written
+DR-14   low       the kit's fakeram model writes by OR, so a read returns     the project's own simulations use an overwrite model         top workload (three block rows rewrite every word)
+                  the OR of every row written
 DR-15   remark    the store depth chosen to reach a cell count looked like    none, since two or three blocks both serve the function;     runs/ records the count and the choice
                   logic added to reach a size                                 the choice is recorded with its cell count
 ======  ========  ==========================================================  ===========================================================  ==================================================
@@ -65,7 +65,7 @@ and each is settled in the specification and the reference model.
 Number  Severity  Failing case                                                Fix                                                          Covered by
 ======  ========  ==========================================================  ===========================================================  ==================================================
 DR-16   high      the gate closing on ``tile_idle`` alone freezes beats        the gate closes only when the tile is idle and its           top ring (stop with one stream not ready), top
-                  still in the output stream's skid stages and a halo word    splitter buffer, halo controller and output stream are        stalls
+                  still in the output stream's skid stages and a halo word    splitter buffer, halo controller and output stream are       stalls
                   not yet written                                             empty
 DR-17   high      a discarded block row leaves the top's halo column          a row always delivers ``W`` blocks (substituted where        tile errors, top workload
                   counters misaligned for every later row                     missing), ``halo_rd_restart`` and ``halo_wr_last`` restart

@@ -42,8 +42,8 @@ Port                  Dir    Width   Function
 ``tile_idle``         out    1       no block held and no valid asserted
 ``scan_en``           in     1       scan shift enable
 ``test_mode``         in     1       test mode
-``scan_in``           in     TILE_SCAN_CHAINS   scan chain inputs
-``scan_out``          out    TILE_SCAN_CHAINS   scan chain outputs
+``scan_in``           in     9       scan chain inputs, ``TILE_SCAN_CHAINS``
+``scan_out``          out    9       scan chain outputs
 ``ring_out_data``     out    8       ring byte to the next node (``ring_clk``)
 ``ring_out_valid``    out    1       ring byte valid (``ring_clk``)
 ====================  =====  ======  =====================================================
@@ -76,6 +76,99 @@ Port                   Dir    Width   Function
 ``ring_rst_n``         in     1       ring reset, asynchronous assertion
 ``scan_en``            in     1       scan shift enable
 ``test_mode``          in     1       test mode
-``scan_in``            in     8 TILE_SCAN_CHAINS + TOP_SCAN_CHAINS   scan inputs
-``scan_out``           out    8 TILE_SCAN_CHAINS + TOP_SCAN_CHAINS   scan outputs
+``scan_in``            in     84      tiles' chains (9 each), then the top's 12
+``scan_out``           out    84      scan outputs in the same order
 =====================  =====  ======  =====================================================
+
+3. Registers
+============
+
+The registers are reached over the ring (specification section 7). The top's
+node is hop 0, and tile ``t``'s node is hop ``t + 1``. Addresses and bits not
+listed read 0 and ignore writes. RW1C bits are cleared by writing 1.
+
+The top's registers are listed below.
+
+=========  ===============  ======  =========================================================
+Address    Name             Access  Contents
+=========  ===============  ======  =========================================================
+0x00       ``TILE_ENABLE``  RW      bits 7:0, enable of each tile, reset 0
+0x01       ``TILE_STATE``   RO      bits 7:0 clock gate open, bits 15:8 splitter in Run
+0x02       ``LINK_STATUS``  RW1C    bit 0 ``KEEP_ERROR``
+0x08 + t   ``DISCARDED_t``  RO      link beats discarded for tile ``t``, saturating at
+                                    2^32 - 1, cleared by any write
+=========  ===============  ======  =========================================================
+
+Each tile's registers are listed below.
+
+=========  ===============  ======  =========================================================
+Address    Name             Access  Contents
+=========  ===============  ======  =========================================================
+0x00       ``STRIPE_COLS``  RW      bits 8:0, ``W``, reset 256. Values below 4 act as 4 and
+                                    above 256 as 256, taken by the core at a block-row start
+0x01       ``STATUS``       RW1C    bit 0 header error, bit 1 length error, bit 2 row error;
+                                    bits 15:8 ``ROWS_ABORTED`` (saturating at 255), cleared
+                                    by a write with bit 8 set
+0x02       ``BLOCK_COUNT``  RO      blocks completed by the window network, wrapping
+=========  ===============  ======  =========================================================
+
+4. Transfers
+============
+
+4.1 Handshakes
+--------------
+
+A beat is transferred in a cycle in which valid and ready are both high.
+Valid never waits for ready, and a valid beat stays unchanged until it is
+taken. No port accepts a transfer while the logic behind it is in reset, so
+every ready and valid of the tile and the top is low from the second
+``core_clk`` edge of a core reset until the reset has been released and the
+core copy of the ring registers is valid again (specification section 7.4).
+The tile's port timing is given by the budgets of specification section 10,
+counted from the mean clock arrival at the tile's registers.
+
+The figures that verification needs are listed below.
+
+===============================================  ===========================
+Figure                                           Value
+===============================================  ===========================
+Latency, last ``blk_in`` beat to first pixel     at most 24 cycles, no stalls
+Sustained rate                                   at most 20 cycles a block
+Configuration write to its use in the core       at most 8 ``ring_clk`` cycles
+Age of a status value read on the ring           at most 8 ``ring_clk`` cycles
+``tile_idle`` after the last transfer            at most 2 cycles
+Core reset, minimum                              16 ``core_clk`` cycles
+Ring reset, minimum                              8 ``ring_clk`` cycles
+===============================================  ===========================
+
+4.2 Requests that meet
+----------------------
+
+The table below gives the outcome wherever two requests can meet on one
+address or resource.
+
+=================================================  ===============================================================
+Requests                                           Outcome
+=================================================  ===============================================================
+Halo read and halo write of one macro in a cycle   the write goes first, the read follows in the next cycle
+Halo read of column ``c``, write of column ``c``   the write of a row precedes the read of the next row by a
+                                                   whole block row (at least four blocks), so order is free
+Decoder writes and window network reads of the     separate ports, and each side's four accesses hit four
+sample store                                       different banks (specification section 4.4), so order is free
+Two decoders' writes in one cycle                  one 2 x 2 quad, four different banks
+Ring write and core use of ``STRIPE_COLS``         the core takes the value at the next block-row start after it
+                                                   arrives; a row already started keeps the old width
+Ring write of ``TILE_ENABLE`` against a block      a disable stops the tile at the end of the row being forwarded,
+in flight                                          or at once between rows; an enable takes effect at the next
+                                                   frame start
+Beats for a stopped or starting tile               accepted, discarded and counted in ``DISCARDED_t``
+Clear of ``DISCARDED_t`` and a discarded beat      the counter reads 1
+Clear of a ``STATUS`` bit and a new error          the bit stays set
+Clear of ``KEEP_ERROR`` and a new keep error       the bit stays set
+Core reset during a ring frame                     the ring frame completes; a write reaches the core after the
+                                                   reset, a read returns the ring-domain copy
+Ring reset during a ring frame                     the frame is dropped, and frames restart after an idle cycle
+Core reset and ring reset together                 every tile is left in Stopped with ``TILE_ENABLE`` 0
+Length error found after ``blk_in_last``           only blocks with the failing row tag are replaced; the next row
+                                                   is kept (specification section 5)
+=================================================  ===============================================================

@@ -2,9 +2,9 @@
 .. specification.rst  Bateleur-RFE front end specification
 .. ======================================================================
 
-##########################################
+##############################################
 Bateleur-RFE raw decode and demosaic front end
-##########################################
+##############################################
 
 1. Design
 =========
@@ -23,21 +23,21 @@ cycles, a margin of 6%.
 
 The sizes used below are collected in the following table.
 
-=============================  ==========  =====================================
-Quantity                       Value       Origin
-=============================  ==========  =====================================
-Block                          8 x 8       Bayer samples, 10 bits each
-Plane                          4 x 4       one colour of a block, raster order
-Frame                          2,041 x 1,532 blocks (16,328 x 12,256 pixels)
-Stripe width ``W``             256         block columns a tile receives
-Stripe overlap                 1           block column shared by neighbours
-Longest codeword               24 bits     escape prefix 14 plus 10 raw bits
-Longest block                  1,600 bits  25 tile beats
-Tile beat                      64 bits     ``blk_in_data``
-Link beat                      256 bits    ``s_axis_tdata``
-Halo word                      160 bits    two sample rows of one block column
-Pixel beat                     120 bits    four RGB pixels of 30 bits
-=============================  ==========  =====================================
+=====================  ====================  =====================================
+Quantity               Value                 Origin
+=====================  ====================  =====================================
+Block                  8 x 8                 Bayer samples, 10 bits each
+Plane                  4 x 4                 one colour of a block, raster order
+Frame                  2,041 x 1,532 blocks  16,328 x 12,256 pixels
+Stripe width ``W``     256                   block columns a tile receives
+Stripe overlap         1                     block column shared by neighbours
+Longest codeword       24 bits               escape prefix 14 plus 10 raw bits
+Longest block          1,600 bits            25 tile beats, header limit
+Tile beat              64 bits               ``blk_in_data``
+Link beat              256 bits              ``s_axis_tdata``
+Halo word              160 bits              two sample rows of one block column
+Pixel beat             120 bits              four RGB pixels of 30 bits
+=====================  ====================  =====================================
 
 2. Frame, stripes and blocks
 ============================
@@ -50,7 +50,7 @@ columns ``(W-1)t`` to ``(W-1)t + W-1``, so neighbouring tiles both receive one
 shared column. Where the enabled tiles have different widths, a tile's first
 column is the sum of ``W - 1`` over the enabled tiles before it. Blocks of a stripe arrive in raster order: a whole block row of
 the stripe, then the next. The stripe width ``W`` is a register of each tile
-(``STRIPE_COLS``, section 7.3). It is 256 for the full frame, and 241 and 240
+(``STRIPE_COLS``, section 7.2). It is 256 for the full frame, and 241 and 240
 on tiles 0 and 1 for 4K video (480 block columns).
 
 2.2 Block layout
@@ -74,24 +74,24 @@ end of one block and the start of the next. TLAST on the link, and
 
 The header fields are listed below.
 
-=========  ===========  ===============================================
-Bits       Field        Meaning
-=========  ===========  ===============================================
-8:0        ``LEN_R``    R plane code length in bits, 16 to 384
-17:9       ``LEN_GR``   Gr plane code length in bits, 16 to 384
-26:18      ``LEN_GB``   Gb plane code length in bits, 16 to 384
-35:27      ``LEN_B``    B plane code length in bits, 16 to 384
-38:36      ``K_R``      initial Rice parameter of R, 0 to 7
-41:39      ``K_GR``     initial Rice parameter of Gr
-44:42      ``K_GB``     initial Rice parameter of Gb
-47:45      ``K_B``      initial Rice parameter of B
-48         ``FIRST_ROW``  first block row of the frame
-49         ``LAST_ROW``   last block row of the frame
-50         ``FIRST_COL``  first block column of the frame
-51         ``LAST_COL``   last block column of the frame
-55:52      reserved     must be 0
-63:56      ``SYNC``     must be 0xB7
-=========  ===========  ===============================================
+=========  ===============  ===============================================
+Bits       Field            Meaning
+=========  ===============  ===============================================
+8:0        ``LEN_R``        R plane code length in bits, 16 to 384
+17:9       ``LEN_GR``       Gr plane code length in bits, 16 to 384
+26:18      ``LEN_GB``       Gb plane code length in bits, 16 to 384
+35:27      ``LEN_B``        B plane code length in bits, 16 to 384
+38:36      ``K_R``          initial Rice parameter of R, 0 to 7
+41:39      ``K_GR``         initial Rice parameter of Gr
+44:42      ``K_GB``         initial Rice parameter of Gb
+47:45      ``K_B``          initial Rice parameter of B
+48         ``FIRST_ROW``    first block row of the frame
+49         ``LAST_ROW``     last block row of the frame
+50         ``FIRST_COL``    first block column of the frame
+51         ``LAST_COL``     last block column of the frame
+55:52      reserved         must be 0
+63:56      ``SYNC``         must be 0xB7
+=========  ===============  ===============================================
 
 A header is valid when ``SYNC`` is 0xB7, the reserved bits are 0 and every
 length lies from 16 to 384. ``LAST_ROW`` changes no pixel, because the two
@@ -540,34 +540,20 @@ done. A read replaces the data bytes with the register's value. The top's
 node is hop 0, and tile ``t`` is hop ``t + 1``. A frame that no node takes
 leaves the ring unchanged except for its hop count.
 
-7.2 Top registers
------------------
+7.2 Registers
+-------------
 
-================  =========  ======  ========================================================
-Address           Name       Access  Contents
-================  =========  ======  ========================================================
-0x00              TILE_ENABLE  RW    bits 7:0, enable of each tile, reset 0
-0x01              TILE_STATE   RO    bits 7:0 gate open, bits 15:8 splitter in Run
-0x02              LINK_STATUS  RW1C  bit 0 ``KEEP_ERROR``
-0x08 + t          DISCARDED_t  RO    link beats discarded for tile ``t``, saturating at 2^32-1;
-                                     any write clears it
-================  =========  ======  ========================================================
+The top's node holds ``TILE_ENABLE``, ``TILE_STATE``, ``LINK_STATUS`` and the
+discard counters, and each tile's node holds ``STRIPE_COLS``, ``STATUS`` and
+``BLOCK_COUNT``. Their addresses and bits are given in the interface
+specification, section 3.
 
-7.3 Tile registers
-------------------
+7.3 Register access
+-------------------
 
-================  ============  ======  ==========================================================
-Address           Name          Access  Contents
-================  ============  ======  ==========================================================
-0x00              STRIPE_COLS   RW      bits 8:0, ``W``, reset 256. Values below 4 act as 4 and above
-                                        256 as 256. The core takes a new value at a block-row start
-0x01              STATUS        RW1C    bit 0 header error, bit 1 length error, bit 2 row error;
-                                        bits 15:8 ``ROWS_ABORTED``, saturating at 255, cleared by a
-                                        write with bit 8 set
-0x02              BLOCK_COUNT   RO      blocks completed by the window network, 32 bits, wrapping
-================  ============  ======  ==========================================================
-
-Addresses and bits not listed read 0 and ignore writes, in the top's node as in the tiles'.
+A write takes effect in the node's ring domain when the frame's last byte
+arrives, and a read samples the register before the first data byte is
+forwarded. Addresses and bits not listed read 0 and ignore writes.
 
 7.4 Ring accesses against core traffic
 --------------------------------------
