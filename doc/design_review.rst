@@ -64,7 +64,7 @@ and each is settled in the specification and the reference model.
 ======  ========  ==========================================================  ===========================================================  ==================================================
 Number  Severity  Failing case                                                Fix                                                          Covered by
 ======  ========  ==========================================================  ===========================================================  ==================================================
-DR-16   high      the gate closing on ``tile_idle`` alone freezes beats        the gate closes only when the tile is idle and its           top ring (stop with one stream not ready), top
+DR-16   high      the gate closing on ``tile_idle`` alone freezes beats        the gate closes only when the tile is idle and its          top ring (stop with one stream not ready), top
                   still in the output stream's skid stages and a halo word    splitter buffer, halo controller and output stream are       stalls
                   not yet written                                             empty
 DR-17   high      a discarded block row leaves the top's halo column          a row always delivers ``W`` blocks (substituted where        tile errors, top workload
