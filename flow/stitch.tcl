@@ -57,28 +57,11 @@ foreach {clock count} $scan_chains {
 }
 close $flop_table
 
-set port_table [open $stem.ports.tsv w]
-foreach bterm [$block getBTerms] {
-  if {[regexp {^scan_(in|out)(\[\d+\])?$} [$bterm getName]]} {
-    set box [$bterm getBBox]
-    puts $port_table [join [list [$bterm getName] \
-      [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
-      [microns [expr {([$box yMin] + [$box yMax]) / 2}]]] \t]
-  }
-}
-close $port_table
-
 # ----------------------------------------------------------------------
-# Chain plan
+# Scan ports
 # ----------------------------------------------------------------------
-puts [exec python3 flow/stitch_chains.py --design $design --flops $stem.flops.tsv --ports $stem.ports.tsv \
-  --chains $scan_chains --max $scan_chain_max --plan $stem.plan.tsv --json $stem.chains.json]
-
-# ----------------------------------------------------------------------
-# Scan enable root
-# ----------------------------------------------------------------------
-# buffer_ports put one buffer behind each input, so the enable tree
-# starts at that buffer's output when there is one.
+# buffer_ports put one buffer behind each input, so a tree starts at that
+# buffer's output when there is one.
 proc port_root {name} {
   set net [[[ord::get_db_block] findBTerm $name] getNet]
   foreach iterm [$net getITerms] {
@@ -108,11 +91,52 @@ proc tie_driven {net} {
   return 0
 }
 
-set scan_enable [port_root scan_en]
+# A scan port is free for the chains of this level when nothing but the
+# RTL's tie reaches it. At the top, the tiles' ports are wired in the RTL.
+proc free_scan_port {bterm} {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach iterm [[port_root [$bterm getName]] getITerms] {
+      if {[$iterm isInputSignal]} {
+        return 0
+      }
+    }
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      if {[string match BUF* [[$driver getMaster] getName]]} {
+        return [tie_driven [[$driver findITerm A] getNet]]
+      }
+      return [string match TIE* [[$driver getMaster] getName]]
+    }
+  }
+  return 0
+}
+
+set port_table [open $stem.ports.tsv w]
+foreach bterm [$block getBTerms] {
+  if {[regexp {^scan_(in|out)(\[\d+\])?$} [$bterm getName]] && [free_scan_port $bterm]} {
+    set box [$bterm getBBox]
+    puts $port_table [join [list [$bterm getName] \
+      [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+      [microns [expr {([$box yMin] + [$box yMax]) / 2}]]] \t]
+  }
+}
+close $port_table
+
+# ----------------------------------------------------------------------
+# Chain plan
+# ----------------------------------------------------------------------
+puts [exec python3 flow/stitch_chains.py --design $design --flops $stem.flops.tsv --ports $stem.ports.tsv \
+  --chains $scan_chains --max $scan_chain_max --plan $stem.plan.tsv --json $stem.chains.json]
 
 # ----------------------------------------------------------------------
 # Chains
 # ----------------------------------------------------------------------
+set scan_enable [port_root scan_en]
+
 set plan [open $stem.plan.tsv r]
 set stitched 0
 while {[gets $plan line] >= 0} {

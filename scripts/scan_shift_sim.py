@@ -59,6 +59,7 @@ def main():
     parser.add_argument("--chains", required=True)
     parser.add_argument("--block", nargs=3, action="append", default=[],
                         metavar=("NAME", "NETLIST", "CHAINS"))
+    parser.add_argument("--models", nargs="*", default=[], help="models of macros in the netlist")
     parser.add_argument("--work", required=True)
     args = parser.parse_args()
 
@@ -105,7 +106,7 @@ def main():
     # Compile and run
     binary = os.path.join(args.work, "scan_shift.vvp")
     compile_command = ["iverilog", "-g2012", "-o", binary, f"-DSCAN_DUT={design}", f"-DSCAN_PORTS={ports}",
-                       f"-DSCAN_CYCLES={cycles}", "-I", args.work, TESTBENCH] + mapped + \
+                       f"-DSCAN_CYCLES={cycles}", "-I", args.work, TESTBENCH] + mapped + args.models + \
                       [os.path.join(MODEL_DIR, name) for name in MODEL_FILES]
     print(" ".join(compile_command))
     result = subprocess.run(compile_command, capture_output=True, text=True)

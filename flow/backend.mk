@@ -1,0 +1,115 @@
+# ======================================================================
+# backend.mk  Scan stitching, clock tree, routing and GDS
+# ======================================================================
+
+STAGE_TIME := /usr/bin/time -f "stage time %e s, peak memory %M kB"
+
+.PHONY: tile-stitch tile-cts tile-route tile-final tile-scan-sim tile-final-views tile-reports tile-skew
+.PHONY: top-stitch top-cts top-route top-final top-scan-sim top-reports top-skew
+
+tile-stitch:      $(T)/6_stitch.odb
+tile-cts:         $(T)/7_cts.odb
+tile-route:       $(T)/8_route.odb
+tile-final:       $(T)/9_final.gds
+tile-scan-sim:    $(T)/6_scan_sim.log
+tile-final-views: $(T)/9_final.lef $(T)/9_final_SS.lib $(T)/9_final_TT.lib $(T)/9_final_FF.lib
+tile-reports:     $(T)/7_cts_SS.rpt $(T)/7_cts_FF.rpt $(T)/8_route_SS.rpt $(T)/8_route_FF.rpt
+tile-skew:        $(T)/9_final.skew.rpt
+
+# ----------------------------------------------------------------------
+# Tile
+# ----------------------------------------------------------------------
+$(T)/6_stitch.stamp: $(T)/5_place.odb flow/stitch.tcl flow/stitch_chains.py $(COMMON) $(TILE_SETTINGS) constraints/rfe_tile.sdc FORCE
+	$(content_stamp)
+$(T)/6_stitch.odb: $(T)/6_stitch.stamp
+	$(call run_logged,openroad,$(TILE_ENV) RFE_IN=$(T)/5_place.odb RFE_OUT=$@ $(STAGE_TIME) $(OPENROAD) flow/stitch.tcl)
+
+$(T)/7_cts.stamp: $(T)/6_stitch.odb flow/cts.tcl $(COMMON) $(TILE_SETTINGS) constraints/rfe_tile.sdc FORCE
+	$(content_stamp)
+$(T)/7_cts.odb: $(T)/7_cts.stamp
+	$(call run_logged,openroad,$(TILE_ENV) RFE_IN=$(T)/6_stitch.odb RFE_OUT=$@ $(STAGE_TIME) $(OPENROAD) flow/cts.tcl)
+
+$(T)/8_route.stamp: $(T)/7_cts.odb flow/route.tcl $(COMMON) $(TILE_SETTINGS) constraints/rfe_tile.sdc FORCE
+	$(content_stamp)
+$(T)/8_route.odb: $(T)/8_route.stamp
+	$(call run_logged,openroad,$(TILE_ENV) RFE_IN=$(T)/7_cts.odb RFE_OUT=$@ $(STAGE_TIME) $(OPENROAD) flow/route.tcl)
+
+$(T)/9_final.stamp: $(T)/8_route.odb flow/finish.tcl $(COMMON) $(TILE_SETTINGS) FORCE
+	$(content_stamp)
+$(T)/9_final.odb $(T)/9_final.def $(T)/9_final.v $(T)/9_final.gds &: $(T)/9_final.stamp
+	$(call run_logged,openroad,$(TILE_ENV) RFE_IN=$(T)/8_route.odb RFE_OUT=$(T)/9_final.odb $(STAGE_TIME) $(OPENROAD) flow/finish.tcl)
+
+# One corner a session, so no view takes another corner's clock-to-output
+$(T)/9_final.lef $(T)/9_final_SS.lib &: $(T)/9_final.odb flow/abstract.tcl
+	$(call run_logged,openroad,$(TILE_ENV) RFE_IN=$(T)/9_final.odb RFE_CORNER=SS RFE_LEF=$(T)/9_final.lef RFE_OUT=$(T)/9_final_SS.lib $(OPENROAD) flow/abstract.tcl)
+$(T)/9_final_%.lib: $(T)/9_final.odb flow/abstract.tcl
+	$(call run_logged,openroad,$(TILE_ENV) RFE_IN=$(T)/9_final.odb RFE_CORNER=$* RFE_OUT=$@ $(OPENROAD) flow/abstract.tcl)
+
+$(T)/7_cts_%.rpt: $(T)/7_cts.odb flow/report.tcl
+	$(call run_logged,openroad,$(TILE_ENV) RFE_IN=$< RFE_CORNER=$* RFE_OUT=$@ $(OPENROAD) flow/report.tcl)
+$(T)/8_route_%.rpt: $(T)/8_route.odb flow/report.tcl
+	$(call run_logged,openroad,$(TILE_ENV) RFE_IN=$< RFE_CORNER=$* RFE_OUT=$@ $(OPENROAD) flow/report.tcl)
+
+$(T)/6_scan_sim.log: $(T)/6_stitch.odb scripts/scan_shift_sim.py tb/scan/scan_shift_tb.sv
+	python3 scripts/scan_shift_sim.py --netlist $(T)/6_stitch.v --chains $(T)/6_stitch.chains.json \
+	  --work build/backend/tile_scan > $@.next 2>&1 || (tail -30 $@.next; exit 1)
+	@mv $@.next $@
+	@tail -3 $@
+
+$(T)/9_final.skew.rpt: $(T)/9_final.odb scripts/clock_skew.py
+	python3 scripts/clock_skew.py --level tile --db $(T)/9_final.odb --settings $(TILE_SETTINGS) \
+	  --work build/backend/tile_skew > $@.next 2>&1 || (cat $@.next; exit 1)
+	@mv $@.next $@
+	@cat $@
+
+# ----------------------------------------------------------------------
+# Top
+# ----------------------------------------------------------------------
+
+top-stitch:    $(P)/6_stitch.odb
+top-cts:       $(P)/7_cts.odb
+top-route:     $(P)/8_route.odb
+top-final:     $(P)/9_final.gds
+top-scan-sim:  $(P)/6_scan_sim.log
+top-reports:   $(P)/7_cts_SS.rpt $(P)/7_cts_FF.rpt $(P)/8_route_SS.rpt $(P)/8_route_FF.rpt
+top-skew:      $(P)/9_final.skew.rpt
+
+$(P)/6_stitch.stamp: $(P)/5_place.odb flow/stitch.tcl flow/stitch_chains.py $(COMMON) $(TOP_SETTINGS) constraints/rfe_top.sdc FORCE
+	$(content_stamp)
+$(P)/6_stitch.odb: $(P)/6_stitch.stamp
+	$(call run_logged,openroad,$(TOP_ENV) RFE_IN=$(P)/5_place.odb RFE_OUT=$@ $(STAGE_TIME) $(OPENROAD) flow/stitch.tcl)
+
+$(P)/7_cts.stamp: $(P)/6_stitch.odb flow/cts.tcl $(COMMON) $(TOP_SETTINGS) constraints/rfe_top.sdc FORCE
+	$(content_stamp)
+$(P)/7_cts.odb: $(P)/7_cts.stamp
+	$(call run_logged,openroad,$(TOP_ENV) RFE_IN=$(P)/6_stitch.odb RFE_OUT=$@ $(STAGE_TIME) $(OPENROAD) flow/cts.tcl)
+
+$(P)/8_route.stamp: $(P)/7_cts.odb flow/route.tcl $(COMMON) $(TOP_SETTINGS) constraints/rfe_top.sdc FORCE
+	$(content_stamp)
+$(P)/8_route.odb: $(P)/8_route.stamp
+	$(call run_logged,openroad,$(TOP_ENV) RFE_IN=$(P)/7_cts.odb RFE_OUT=$@ $(STAGE_TIME) $(OPENROAD) flow/route.tcl)
+
+$(P)/9_final.stamp: $(P)/8_route.odb $(T)/9_final.gds flow/finish.tcl $(COMMON) $(TOP_SETTINGS) FORCE
+	$(content_stamp)
+$(P)/9_final.odb $(P)/9_final.def $(P)/9_final.v $(P)/9_final.gds &: $(P)/9_final.stamp
+	$(call run_logged,openroad,$(TOP_ENV) RFE_IN=$(P)/8_route.odb RFE_OUT=$(P)/9_final.odb $(STAGE_TIME) $(OPENROAD) flow/finish.tcl)
+
+$(P)/7_cts_%.rpt: $(P)/7_cts.odb flow/report.tcl
+	$(call run_logged,openroad,$(TOP_ENV) RFE_IN=$< RFE_CORNER=$* RFE_OUT=$@ $(OPENROAD) flow/report.tcl)
+$(P)/8_route_%.rpt: $(P)/8_route.odb flow/report.tcl
+	$(call run_logged,openroad,$(TOP_ENV) RFE_IN=$< RFE_CORNER=$* RFE_OUT=$@ $(OPENROAD) flow/report.tcl)
+
+$(P)/6_scan_sim.log: $(P)/6_stitch.odb $(T)/9_final.v $(T)/6_stitch.chains.json scripts/scan_shift_sim.py tb/scan/scan_shift_tb.sv
+	python3 scripts/scan_shift_sim.py --netlist $(P)/6_stitch.v --chains $(P)/6_stitch.chains.json \
+	  --block rfe_tile $(T)/9_final.v $(T)/6_stitch.chains.json \
+	  --models tb/models/fakeram_256x128.v tb/models/fakeram7_256x32.v \
+	  --work build/backend/top_scan > $@.next 2>&1 || (tail -30 $@.next; exit 1)
+	@mv $@.next $@
+	@tail -3 $@
+
+$(P)/9_final.skew.rpt: $(P)/9_final.odb $(T)/9_final_SS.lib $(T)/9_final_FF.lib scripts/clock_skew.py
+	python3 scripts/clock_skew.py --level top --db $(P)/9_final.odb --settings $(TOP_SETTINGS) \
+	  --block rfe_tile $(T)/9_final_SS.lib $(T)/9_final_FF.lib \
+	  --work build/backend/top_skew > $@.next 2>&1 || (cat $@.next; exit 1)
+	@mv $@.next $@
+	@cat $@

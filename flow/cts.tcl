@@ -1,0 +1,169 @@
+# ======================================================================
+# cts.tcl  Clock tree, timing repair at SS and FF
+# ======================================================================
+
+source flow/common.tcl
+
+# ----------------------------------------------------------------------
+# Database and both corners
+# ----------------------------------------------------------------------
+# Repair sees SS and FF together, so hold is fixed at the fast corner too.
+# The reports are made later in sessions of one corner each.
+read_db $::env(RFE_IN)
+define_corners SS FF
+foreach corner {SS FF} {
+  foreach vt $vt_list {
+    foreach group {AO INVBUF OA SEQ SIMPLE} {
+      read_liberty -corner $corner [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib]] 0]
+    }
+  }
+  foreach macro $macros {
+    read_liberty -corner $corner $platform_dir/lib/NLDM/$macro.lib
+  }
+  foreach block [hard_blocks] {
+    read_liberty -corner $corner [dict get $block lib_$corner]
+  }
+}
+source $platform_dir/setRC.tcl
+read_constraints func
+
+set block [ord::get_db_block]
+set stem  [file rootname $::env(RFE_OUT)]
+set vt_tag [string map {SLVT SL LVT L RVT R} [lindex $vt_list 0]]
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+set_dont_use [get_lib_cells $dont_use]
+
+# ----------------------------------------------------------------------
+# SRAM clock pins
+# ----------------------------------------------------------------------
+# The tree builder would put the SRAMs on a macro tree of their own,
+# clocked well ahead of the registers. Their clock pins are taken off
+# the net here and joined to the register tree once it is built.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $macros} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[string match -nocase clk* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      lappend sram_clocks [list $iterm [[$iterm getNet] getName]]
+      $iterm disconnect
+    }
+  }
+}
+puts "SRAM clock pins held off the tree: [llength $sram_clocks]"
+
+# ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+# The platform estimates clock wires at 51 ohm/um. The tree is routed on
+# M4 and above, where M5 has 19 ohm/um.
+set_wire_rc -clock -layer M5
+
+# Dummy loads stop the tree builder with CTS-0118 in this database, so
+# none are used.
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_$vt_tag \
+  -buf_list [list BUFx4_ASAP7_75t_$vt_tag BUFx8_ASAP7_75t_$vt_tag BUFx12_ASAP7_75t_$vt_tag] \
+  -sink_clustering_enable -dont_use_dummy_load
+
+# Each SRAM clock pin joins the leaf net whose driver is nearest to it
+foreach entry $sram_clocks {
+  lassign $entry iterm root_name
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set best ""
+  set best_distance 1e30
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal] || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        continue
+      }
+      set has_register 0
+      foreach load [$net getITerms] {
+        if {[string match SDF* [[[$load getInst] getMaster] getName]]} {
+          set has_register 1
+          break
+        }
+      }
+      if {!$has_register} {
+        continue
+      }
+      lassign [[$driver getInst] getLocation] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "no register leaf net for [[$iterm getInst] getName] (clock $root_name)"
+  }
+  $iterm connect $best
+  puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName], [format %.1f [microns $best_distance]] um from its driver"
+}
+
+# ----------------------------------------------------------------------
+# Timing after the tree
+# ----------------------------------------------------------------------
+# The SDC is read again with the tree built, so clocks are propagated and
+# port delays count from the clocks' mean arrival.
+set ::clock_tree_built 1
+read_constraints func
+estimate_parasitics -placement
+
+report_clock_skew -setup -scenes SS
+report_clock_skew -hold -scenes FF
+puts [format "Before repair: setup %.1f ps (SS), hold %.1f ps (SS), %.1f ps (FF)" \
+  [expr {[sta::worst_slack_scene [sta::find_scene SS] max] * 1e12}] \
+  [expr {[sta::worst_slack_scene [sta::find_scene SS] min] * 1e12}] \
+  [expr {[sta::worst_slack_scene [sta::find_scene FF] min] * 1e12}]]
+
+# ----------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------
+set setup_margin [expr {[info exists ::env(RFE_SETUP_MARGIN)] ? $::env(RFE_SETUP_MARGIN) : 10}]
+set hold_margin  [expr {[info exists ::env(RFE_HOLD_MARGIN)]  ? $::env(RFE_HOLD_MARGIN)  : 10}]
+
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap
+
+# Hold is repaired with scan_en free, so the paths from one flop's QN to
+# the next SI are timed as well. Shift-mode constants would not serve,
+# since OpenSTA passes no edge through a clock gate whose SE is held at 1
+# and leaves the gated flops untimed. scan_en itself is constant in both
+# modes, so its paths to the SE pins are left out of this repair.
+unset_case_analysis [get_ports scan_en]
+set_false_path -hold -from [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+read_constraints func
+detailed_placement
+estimate_parasitics -placement
+
+# Setup lost to the hold buffers and their legalisation is won back
+# without removing buffers, so the hold buffers stay.
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap -skip_buffer_removal
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+read_constraints func
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------
+set channel [open $stem.rpt w]
+puts $channel [format "setup_slack_ss_ps  %.1f" [expr {[sta::worst_slack_scene [sta::find_scene SS] max] * 1e12}]]
+puts $channel [format "tns_ss_ps          %.1f" [expr {[sta::total_negative_slack_scene_cmd [sta::find_scene SS] max] * 1e12}]]
+puts $channel [format "hold_slack_ss_ps   %.1f" [expr {[sta::worst_slack_scene [sta::find_scene SS] min] * 1e12}]]
+puts $channel [format "hold_slack_ff_ps   %.1f" [expr {[sta::worst_slack_scene [sta::find_scene FF] min] * 1e12}]]
+puts $channel [format "setup_margin_ps    %s"   $setup_margin]
+puts $channel [format "hold_margin_ps     %s"   $hold_margin]
+close $channel
+puts [exec cat $stem.rpt]
+
+save_stage

@@ -1,0 +1,112 @@
+# ======================================================================
+# route.tcl  Global and detailed routing with hold repair
+# ======================================================================
+
+source flow/common.tcl
+
+# ----------------------------------------------------------------------
+# Database and both corners
+# ----------------------------------------------------------------------
+read_db $::env(RFE_IN)
+define_corners SS FF
+foreach corner {SS FF} {
+  foreach vt $vt_list {
+    foreach group {AO INVBUF OA SEQ SIMPLE} {
+      read_liberty -corner $corner [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib]] 0]
+    }
+  }
+  foreach macro $macros {
+    read_liberty -corner $corner $platform_dir/lib/NLDM/$macro.lib
+  }
+  foreach block [hard_blocks] {
+    read_liberty -corner $corner [dict get $block lib_$corner]
+  }
+}
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+set ::clock_tree_built 1
+read_constraints func
+
+set block [ord::get_db_block]
+set stem  [file rootname $::env(RFE_OUT)]
+set_dont_use [get_lib_cells $dont_use]
+
+# ----------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------
+# M2 carries most pin access on ASAP7, so it gives up more of its
+# capacity than the layers above.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.30
+
+global_route -congestion_iterations 50 -congestion_report_file $stem.congestion.rpt -verbose
+write_db [file dirname $::env(RFE_OUT)]/8_global_route.odb
+
+estimate_parasitics -global_routing
+puts [format "Global route: setup %.1f ps (SS), hold %.1f ps (SS), %.1f ps (FF)" \
+  [expr {[sta::worst_slack_scene [sta::find_scene SS] max] * 1e12}] \
+  [expr {[sta::worst_slack_scene [sta::find_scene SS] min] * 1e12}] \
+  [expr {[sta::worst_slack_scene [sta::find_scene FF] min] * 1e12}]]
+
+# ----------------------------------------------------------------------
+# Repair on global route parasitics
+# ----------------------------------------------------------------------
+set hold_margin [expr {[info exists ::env(RFE_HOLD_MARGIN)] ? $::env(RFE_HOLD_MARGIN) : 10}]
+
+global_route -start_incremental
+repair_design
+# scan_en is freed for the shift paths into SI, with its own fanout to
+# the SE pins left out, as in the clock tree stage.
+unset_case_analysis [get_ports scan_en]
+set_false_path -hold -from [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+read_constraints func
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $stem.congestion_repair.rpt
+
+estimate_parasitics -global_routing
+puts [format "After repair: setup %.1f ps (SS), hold %.1f ps (SS), %.1f ps (FF)" \
+  [expr {[sta::worst_slack_scene [sta::find_scene SS] max] * 1e12}] \
+  [expr {[sta::worst_slack_scene [sta::find_scene SS] min] * 1e12}] \
+  [expr {[sta::worst_slack_scene [sta::find_scene FF] min] * 1e12}]]
+
+# ----------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------
+# The ASAP7 technology LEF has no antenna rules, so this is expected to
+# find nothing. A violation stops the stage, as no diode cell exists.
+set antenna_nets [check_antennas]
+if {$antenna_nets > 0} {
+  error "$antenna_nets nets break the antenna rules and the kit has no diode cell"
+}
+
+# ----------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------
+detailed_route -output_drc $stem.drc.rpt -verbose 1
+
+set violations 0
+if {[file exists $stem.drc.rpt]} {
+  set report [open $stem.drc.rpt r]
+  while {[gets $report line] >= 0} {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr violations
+    }
+  }
+  close $report
+}
+
+# ----------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------
+set channel [open $stem.rpt w]
+puts $channel [format "drc_violations     %d" $violations]
+puts $channel [format "antenna_nets       %d" $antenna_nets]
+puts $channel [format "hold_margin_ps     %s" $hold_margin]
+close $channel
+puts [exec cat $stem.rpt]
+
+save_stage
