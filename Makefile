@@ -118,7 +118,7 @@ clean-tile:
 P            := $(BUILD)/top
 TOP_SETTINGS := flow/config/rfe_top.tcl
 TOP_ENV      := RFE_SETTINGS=$(TOP_SETTINGS)
-TILE_VIEWS   := $(T)/rfe_tile.lef $(T)/rfe_tile_SS.lib
+TILE_VIEWS   := $(T)/rfe_tile.lef $(T)/rfe_tile_SS.lib $(T)/rfe_tile_TT.lib $(T)/rfe_tile_FF.lib
 
 top: top-place
 top-synth:     $(P)/1_synth.v

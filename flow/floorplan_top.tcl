@@ -227,6 +227,36 @@ set north_count [place_edge_pins north $north_pins $north_layers $edge_low $edge
 puts "Placed $south_count pins on the south edge and $north_count on the north edge"
 
 # ----------------------------------------------------------------------
+# Output stream region
+# ----------------------------------------------------------------------
+# The registers that drive the output streams, and those that take
+# m_axis_tready, are kept in the band north of the tiles. Placed freely
+# they sat near the tiles, 300 um from their ports, and the 550 ps port
+# budgets failed by up to 266 ps.
+set band_low [expr {$die_height - $north_band + $block_halo}]
+foreach inst [dict values $tiles] {
+  set band_low [expr {max($band_low, [microns [[$inst getBBox] yMax]] + $block_halo)}]
+}
+set region [odb::dbRegion_create $block output_streams]
+odb::dbBox_create $region [dbu $core_margin] [dbu $band_low] \
+  [dbu [expr {$die_width - $core_margin}]] [dbu [expr {$die_height - $core_margin}]]
+$region setRegionType INCLUSIVE
+
+set stream_registers [concat \
+  [get_fanin -to [get_ports {m_axis_tdata m_axis_tvalid m_axis_tlast}] -flat -startpoints_only -only_cells] \
+  [get_fanout -from [get_ports m_axis_tready] -flat -endpoints_only -only_cells]]
+set members 0
+foreach cell $stream_registers {
+  set inst [sta::sta_to_db_inst $cell]
+  if {$inst ne "NULL" && [$inst getRegion] eq "NULL"} {
+    $region addInst $inst
+    incr members
+  }
+}
+puts [format "Output stream region %.2f um high with %d registers" \
+  [expr {$die_height - $core_margin - $band_low}] $members]
+
+# ----------------------------------------------------------------------
 # Taps
 # ----------------------------------------------------------------------
 set tap_cell TAPCELL_ASAP7_75t_[string map {SLVT SL LVT L RVT R} [lindex $vt_list 0]]

@@ -14,12 +14,17 @@ with the func mode constraints, 5% derates, 30 ps setup uncertainty and
 ideal clocks, on placement parasitics. Global routing, detailed routing
 and DRC have not been run yet, so overflow and DRC counts are not
 available. Cell area counts standard cells without taps and end caps.
+Runs T2 to T5 followed the RTL as it was being committed, and T4 only
+confirmed T3 on a later revision.
 
 ======  =====  =================  ========  ========  =========  ==========  =====  ==========  ==============================
 Run     Level  Stage reached      WNS (ps)  TNS (ps)  Hold (ps)  Overflow    DRC    Area (um2)  Record
 ======  =====  =================  ========  ========  =========  ==========  =====  ==========  ==============================
 T1      tile   placement          -111.2    -993.3    11.4       not run     not    7131.5      `tile_ties.rst`_
 T2      tile   placement, views   -98.3     -927.3    11.4       not run     not    7164.7      `tile_placement.rst`_
+T3      tile   placement, views   53.5      0.0       10.2       not run     not    7232.4      `tile_placement.rst`_
+T4      tile   placement, views   58.0      0.0       9.5        not run     not    7134.1      none
+T5      tile   placement, views   55.3      0.0       9.4        not run     not    7085.6      `tile_placement.rst`_
 C1      tile   floorplan check    n/a       n/a       n/a        n/a         n/a    n/a         `check_floorplan_bad.rst`_
 ======  =====  =================  ========  ========  =========  ==========  =====  ==========  ==============================
 
@@ -27,32 +32,42 @@ C1      tile   floorplan check    n/a       n/a       n/a        n/a         n/a
 ==============
 
 The counts below are taken by the scan stage from the synthesized
-netlist (run T2). Flops are counted before and after the scan swap, and
-the SLVT share is the fraction of cells in the SLVT flavour.
+netlists of runs T5 and P1, before and after placement. The top's counts
+are its own cells, without the eight tiles and sixteen halo macros. The
+SLVT share is the fraction of cells in the SLVT flavour, against a limit
+of 32%.
 
 =====================  ========  ======  ========  ==========  ===========  ===========  ==========
 Level                  Cells     Flops   Buffers   Inverters   Clock gates  SLVT share   Area (um2)
 =====================  ========  ======  ========  ==========  ===========  ===========  ==========
-Tile (synthesized)     50,418    8,964   4,189     5,052       233          14.4%        6,589.7
-Tile (placed, T2)      48,400    8,964   n/a       n/a         233          9.4%         7,164.7
+Tile, synthesized      49,984    8,950   4,108     5,019       216          15.0%        6,523.2
+Tile, placed (T5)      47,822    8,950   n/a       n/a         216          10.1%        7,085.6
+Top, synthesized       37,385    12,471  2,622     7,048       81           18.5%        5,776.1
 =====================  ========  ======  ========  ==========  ===========  ===========  ==========
+
+Synthesis maps the flops to LVT and lets ABC choose among the LVT, RVT
+and SLVT cells for delay. The tile's own cells are nearly twice the
+27,000 that the specification plans, and below the limit of 54,000.
 
 3. Scan chains
 ==============
 
 A chain holds flops of one clock domain and a top-level chain at most
-1,200 flops. The chain counts that follow from run T2 are listed below.
+1,200 flops. The chain counts that follow from runs T5 and P1 are listed
+below, and the package now sets ``TILE_SCAN_CHAINS`` to 9 and
+``TOP_SCAN_CHAINS`` to 12.
 
 =========  ==========  ==========  ======  =============
 Level      Domain      Scan flops  Chains  Longest chain
 =========  ==========  ==========  ======  =============
-Tile       core_clk    8,765       8       1,096
-Tile       ring_clk    199         1       199
+Tile       core_clk    8,789       8       1,099
+Tile       ring_clk    161         1       161
+Top        core_clk    12,085      11      1,099
+Top        ring_clk    382         1       382
 =========  ==========  ==========  ======  =============
 
-``TILE_SCAN_CHAINS`` must therefore be 9. The package still sets 8, with
-which the core flops need chains of 1,253, so the floorplan and scan check
-fails on the tile until the package follows.
+The flops that are not swapped are the four reset synchronizer flops of
+the top, which have an asynchronous reset and no scan twin.
 
 .. _tile_ties.rst: tile_ties.rst
 .. _tile_placement.rst: tile_placement.rst
