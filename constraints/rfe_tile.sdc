@@ -69,22 +69,30 @@ set_timing_derate -late  -net_delay  1.05
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 
-set core_inputs [get_ports {
+# Chains 0 to 7 hold core_clk flops and the last chain the ring_clk flops
+set ring_chain [expr {[llength [get_ports scan_in*]] - 1}]
+
+set core_input_names {
   blk_in_data blk_in_valid blk_in_last
   core_rst_n
   halo_rd_data halo_rd_valid
   halo_wr_ready
   pix_out_ready
-  scan_en test_mode scan_in
-}]
-set core_outputs [get_ports {
+  scan_en test_mode
+}
+set core_output_names {
   blk_in_ready
   halo_rd_ready halo_rd_restart
   halo_wr_data halo_wr_valid halo_wr_last
   pix_out_data pix_out_valid pix_out_last
   tile_idle
-  scan_out
-}]
+}
+for {set chain 0} {$chain < $ring_chain} {incr chain} {
+  lappend core_input_names  "scan_in\[$chain\]"
+  lappend core_output_names "scan_out\[$chain\]"
+}
+set core_inputs  [get_ports $core_input_names]
+set core_outputs [get_ports $core_output_names]
 
 if {$mode eq "func"} {
   set core_input_delay  400
@@ -103,8 +111,8 @@ set_output_delay {*}$core_outside -min 0                  $core_outputs
 # ----------------------------------------------------------------------
 set ring_outside [at_mean_arrival ring_clk]
 
-set ring_inputs  [get_ports {ring_in_data ring_in_valid ring_rst_n}]
-set ring_outputs [get_ports {ring_out_data ring_out_valid}]
+set ring_inputs  [get_ports [list ring_in_data ring_in_valid ring_rst_n "scan_in\[$ring_chain\]"]]
+set ring_outputs [get_ports [list ring_out_data ring_out_valid "scan_out\[$ring_chain\]"]]
 
 set_input_delay  {*}$ring_outside -max 4000 $ring_inputs
 set_input_delay  {*}$ring_outside -min 0    $ring_inputs

@@ -61,6 +61,11 @@ set_timing_derate -late  -cell_delay 1.05
 set_timing_derate -early -net_delay  0.95
 set_timing_derate -late  -net_delay  1.05
 
+# The halo macros have a typical view only, so they are derated 10% each way
+set halo_macros [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32}]
+set_timing_derate -early -cell_delay 0.90 $halo_macros
+set_timing_derate -late  -cell_delay 1.10 $halo_macros
+
 # ----------------------------------------------------------------------
 # Stream interfaces (core_clk)
 # ----------------------------------------------------------------------

@@ -265,6 +265,7 @@ module rfe_window_network
   logic                  next_mirror;
   logic [STRIP_BITS-1:0] strip [5];
   logic [CARRY_BITS-1:0] carry [10];
+  logic [CARRY_BITS-1:0] carry_below;
   logic [ROW_BITS-1:0]   row_above_far;
   logic [ROW_BITS-1:0]   row_above_near;
 
@@ -357,6 +358,18 @@ module rfe_window_network
   assign row_above_far  = next_flags.first_row ? next_row[2] : halo_word_data[ROW_BITS-1:0];
   assign row_above_near = next_flags.first_row ? next_row[1] : halo_word_data[2*ROW_BITS-1:ROW_BITS];
 
+  // Carry rows 5 to 9 by a bounded select, so that no row index can leave
+  // the array and synthesis keeps no registers for rows that do not exist.
+  always_comb begin
+    unique case (walk_row)
+      3'd0:    carry_below = carry[5];
+      3'd1:    carry_below = carry[6];
+      3'd2:    carry_below = carry[7];
+      3'd3:    carry_below = carry[8];
+      default: carry_below = carry[9];
+    endcase
+  end
+
   always_ff @(posedge core_clk) begin
     if (start) begin
       strip[0] <= strip_row(row_above_far, carry[0], next_shifted, next_mirror);
@@ -372,7 +385,7 @@ module rfe_window_network
       unique case (walk_row)
         3'd5:    strip[4] <= strip[3];
         3'd6:    strip[4] <= strip[1];
-        default: strip[4] <= strip_row(next_row[0], carry[walk_row+5], walk_shifted, walk_three);
+        default: strip[4] <= strip_row(next_row[0], carry_below, walk_shifted, walk_three);
       endcase
     end
   end
@@ -384,8 +397,12 @@ module rfe_window_network
       carry[2] <= next_row[0][ROW_BITS-1:CARRY_BITS];
       carry[3] <= next_row[1][ROW_BITS-1:CARRY_BITS];
       carry[4] <= next_row[2][ROW_BITS-1:CARRY_BITS];
-    end else if (row_step && walk_row <= 3'd4) begin
-      carry[walk_row+5] <= next_row[0][ROW_BITS-1:CARRY_BITS];
+    end else if (row_step) begin
+      for (int i = 5; i < 10; i++) begin
+        if (walk_row == 3'(i - 5)) begin
+          carry[i] <= next_row[0][ROW_BITS-1:CARRY_BITS];
+        end
+      end
     end
   end
 
