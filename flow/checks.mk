@@ -54,3 +54,16 @@ flow-check-bad: $(T)/6_stitch.odb
 
 flow-check-one: $(T)/6_stitch.odb
 	$(call flow_check,$(T)/6_stitch.odb,func,RFE_EXTRA_SDC=$(RFE_CHECK_SDC),tile_extra)
+
+# ----------------------------------------------------------------------
+# Layout picture for the README
+# ----------------------------------------------------------------------
+.PHONY: picture
+ASAP7_LEF := $(FLOW_HOME)/platforms/asap7/lef
+picture: $(T)/5_place.odb
+	@mkdir -p $(X)
+	echo "read_db $(T)/5_place.odb; write_def $(X)/tile_place.def" > $(X)/write_def.tcl
+	openroad -exit -no_init $(X)/write_def.tcl > $(X)/write_def.log 2>&1
+	$(PYTHON_EXE) scripts/layout_picture.py $(X)/tile_place.def doc/images/tile_placed.png 300 \
+	  $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(ASAP7_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
+	  $(ASAP7_LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(ASAP7_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef
