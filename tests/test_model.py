@@ -458,7 +458,7 @@ def read_vectors(path):
 
 def test_case_files_match_meta():
     folders = sorted(CASES.glob("tile_*")) + sorted(CASES.glob("top_*"))
-    assert len(folders) == 11
+    assert len(folders) == 14
     for folder in folders:
         lengths = {}
         for path in folder.glob("*.hex"):

@@ -14,7 +14,8 @@ REPO = Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(REPO))
 
 from model import scenes                                          # noqa: E402
-from model.codec import BEAT_BITS, EdgeFlags, Header, decode_block, encode_block  # noqa: E402
+from model.codec import (BEAT_BITS, MAX_PLANE_LEN, EdgeFlags, Header, decode_block,  # noqa: E402
+                         encode_block, encode_plane, words_of)
 from model.rfe_model import (TILES, flatten_rows, run_tile, run_top,  # noqa: E402
                              stripe_blocks)
 
@@ -236,6 +237,116 @@ def tile_small(root):
     return tile_block_bits(beats, rows * width), "middle stripe"
 
 
+def tile_holds(root):
+    width, rows = 16, 4
+    rng = np.random.default_rng(81)
+    flat = scenes.block_from_residuals([[0] * 16] * 4)
+    dense = [scenes.longest_plane(initial_k=0, restarts=8, seed=seed)[0] for seed in (16, 17, 18, 19)]
+
+    # One extra code bit on R or Gr puts the block end one bit into a beat,
+    # with an odd sum of the first two lengths
+    odd_r = scenes.block_from_residuals([[0] * 15 + [1]] + [[0] * 16] * 3)
+    odd_gr = scenes.block_from_residuals([[0] * 16, [0] * 15 + [1], [0] * 16, [0] * 16])
+
+    # Short blocks right after long ones (L) and after runs of blocks that
+    # arrive slower than they are emitted (D), and odd blocks among short ones
+    patterns = ("FFOFFLFFDDDDFGFF", "DDDFOFLFDFFGFLFF", "FLFDDDDFOFDFLFLF", "OFFDFFGLFDDDDFFL")
+    block_rows = []
+    for row, pattern in enumerate(patterns):
+        flags = EdgeFlags(first_row=row == 0, last_row=row == rows - 1)
+        lines = []
+        for col, kind in enumerate(pattern):
+            if kind == "D":
+                turn = (row + col) % 4
+                block = scenes.block_from_residuals(dense[turn:] + dense[:turn])
+                lines.append(encode_block(block, flags, (0, 0, 0, 0))[0])
+            elif kind == "L":
+                lines.append(encode_block(scenes.random_full_range_block(rng), flags)[0])
+            else:
+                lines.append(encode_block({"F": flat, "O": odd_r, "G": odd_gr}[kind], flags)[0])
+        block_rows.append(lines)
+
+    beats = flatten_rows(block_rows)
+    write_tile_case(root / "tile_holds", beats, width)
+    return tile_block_bits(beats, rows * width), "long blocks before short ones"
+
+
+def padded_block(plane, mapped, flags, k=0, last=None):
+    """Block whose given plane is coded from mapped residuals and claims 384 bits.
+
+    The other planes are flat, or the B plane is coded from `last`."""
+    flat = [0] * 16
+    residuals = [mapped if index == plane else flat for index in range(4)]
+    if last is not None:
+        residuals[3] = last
+    codes = [encode_plane(scenes.plane_from_residuals(values), k if index == plane else 0)
+             for index, values in enumerate(residuals)]
+    lengths = tuple(MAX_PLANE_LEN if index == plane else length for index, (_, length, _) in enumerate(codes))
+    header = Header(lengths, tuple(plane_k for _, _, plane_k in codes), flags)
+    bits = header.pack()
+    for (code, _, _), start in zip(codes, header.plane_starts()):
+        bits |= code << start
+    return words_of(bits, header.block_beats())
+
+
+def tile_dense(root):
+    width, rows = 8, 6
+    planes = [scenes.longest_plane(initial_k=0, restarts=8, seed=seed)[0] for seed in (12, 13, 14, 15)]
+
+    # A row ends with a block that pads one plane to 384 bits after codes
+    # that reach past bit 192 late, and the next row starts with another
+    # 384-bit plane of the same colour, ahead of a long B plane that keeps
+    # its last beat away. That plane FIFO then has to stop the parser while
+    # the first block decodes.
+    pairs = ((0, [20] * 7 + [1023] * 9, 1), (1, [12] * 6 + [1023] * 10, 0), (1, [20] * 6 + [1023] * 10, 1))
+
+    block_rows = []
+    for row in range(rows):
+        flags = EdgeFlags(first_row=row == 0, last_row=row == rows - 1)
+        plane, tail, tail_k = pairs[row // 2]
+        lines = []
+        for position in range(width):
+            if row % 2 == 0 and position == width - 1:
+                lines.append(padded_block(plane, tail, flags, tail_k))
+            elif row % 2 == 1 and position == 0:
+                lines.append(padded_block(plane, [0] * 16, flags, last=planes[row // 2]))
+            else:
+                turn = (row + position) % 4
+                block = scenes.block_from_residuals(planes[turn:] + planes[:turn])
+                lines.append(encode_block(block, flags, (0, 0, 0, 0))[0])
+        block_rows.append(lines)
+
+    beats = flatten_rows(block_rows)
+    result = write_tile_case(root / "tile_dense", beats, width)
+    return tile_block_bits(beats, rows * width), f"STATUS {result.status:#06x}"
+
+
+def tile_tags(root):
+    width, rows = 4, 18
+    frame = scenes.noisy_frame(rows, width + 1, 25.0, seed=91)
+    block_rows = stripe_blocks(frame, 0, width + 1, col_offset=width - 1, frame_cols=8 * (width - 1) + 1)
+    sent = [row[:width] for row in block_rows]
+
+    # Errors in rows 4 to 7, then in rows whose tags follow a wrap
+    sent[4][1] = with_wrong_length(sent[4][1], 0)
+    sent[5][2] = with_bad_sync(sent[5][2])
+    sent[6] = sent[6][:3]
+    sent[7] = block_rows[7]
+
+    # A length error in the last block of a row is found after the next row
+    # has started, and that row then has an error of its own
+    sent[12][width - 1] = with_wrong_length(sent[12][width - 1], 3)
+    sent[13][2] = with_bad_sync(sent[13][2])
+    sent[15][width - 1] = with_wrong_length(sent[15][width - 1], 1)
+    sent[16][1] = with_bad_sync(sent[16][1])
+
+    beats = flatten_rows(sent)
+    result = write_tile_case(root / "tile_tags", beats, width)
+    if result.status != 0x0807:
+        raise ValueError(f"tile_tags gives STATUS {result.status:#06x}")
+    return tile_block_bits(beats, sum(len(row) for row in sent)), f"STATUS {result.status:#06x}"
+
+
 # ----------------------------------------------------------------------
 # Top cases
 # ----------------------------------------------------------------------
@@ -285,7 +396,7 @@ def top_stalls(root):
 
 
 CASES = (tile_workload, tile_latency, tile_escapes, tile_edges, tile_stalls, tile_errors, tile_small,
-         top_workload, top_edges, top_video, top_stalls)
+         tile_holds, tile_dense, tile_tags, top_workload, top_edges, top_video, top_stalls)
 
 
 # ----------------------------------------------------------------------
