@@ -52,6 +52,7 @@
       "+test=workload",
       "+test=latency",
       "+test=stalls",
+      "+test=pressure",
       "+test=escapes",
       "+test=edges",
       "+test=errors",

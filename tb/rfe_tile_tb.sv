@@ -24,6 +24,10 @@ module rfe_tile_tb;
   localparam int  LATENCY_LIMIT     = 24;
   localparam int  STANDBY_CYCLES    = 2100;
   localparam int  PROGRESS_CYCLES   = 4000;
+  localparam int  PRESSURE_HOLD     = 60;
+  localparam int  PRESSURE_OPEN     = 16;
+  localparam int  PRESSURE_LIMIT    = 1000;
+  localparam int  HALO_PAUSE        = 48;
   localparam real WATCHDOG_NS       = 4.0e6;
 
   localparam logic [7:0] ADDR_STRIPE_COLS = 8'h00;
@@ -291,6 +295,8 @@ module rfe_tile_tb;
   logic        feed_on = 1'b0;
   logic        row_stop = 1'b0;
   logic        stalls = 1'b0;
+  logic        feed_gaps = 1'b0;
+  logic        pressure = 1'b0;
   logic [31:0] seed = 32'd1;
 
   // ----------------------------------------------------------------------
@@ -311,7 +317,7 @@ module rfe_tile_tb;
 
   always @(posedge core_clk) begin
     blk_random <= next_random(blk_random ^ seed);
-    blk_gap    <= stalls && (blk_random[7:0] < 8'd77);
+    blk_gap    <= (stalls || feed_gaps) && (blk_random[7:0] < 8'd77);
 
     if (core_in_reset || !core_reset_acted || blk_epoch != epoch) begin
       blk_epoch      <= epoch;
@@ -339,11 +345,12 @@ module rfe_tile_tb;
   int halo_words_written;
   int halo_failures;
 
-  rfe_tile_tb_halo halo_model (
+  rfe_tile_tb_halo #(.HALO_PAUSE(HALO_PAUSE)) halo_model (
     .clk           (core_clk),
     .rst_n         (core_rst_n),
     .stripe_cols   (case_cols),
     .stalls        (stalls),
+    .pauses        (pressure),
     .seed          (seed),
     .rd_data       (halo_rd_data),
     .rd_valid      (halo_rd_valid),
@@ -372,7 +379,41 @@ module rfe_tile_tb;
   longint      pix_first_cycle;
   longint      pix_final_cycle;
 
-  assign pix_out_ready = !pix_ready_gap;
+  // Under pressure the sink raises ready only after a beat has waited
+  // PRESSURE_HOLD cycles, which a valid/ready source must allow. A valid
+  // that waits for ready never rises then. Ready stays high for 1 to
+  // PRESSURE_OPEN cycles, so the tile stalls at many different points.
+  logic        pressure_ready = 1'b0;
+  int          pressure_held = 0;
+  int          pressure_open = 0;
+  int          pressure_span = 1;
+  int          pressure_wait = 0;
+
+  assign pix_out_ready = pressure ? pressure_ready : !pix_ready_gap;
+
+  always @(posedge core_clk) begin
+    if (!pressure || core_in_reset) begin
+      pressure_ready <= 1'b0;
+      pressure_held  <= 0;
+      pressure_open  <= 0;
+      pressure_wait  <= 0;
+    end else if (pressure_ready) begin
+      pressure_open  <= pressure_open + 1;
+      pressure_ready <= pressure_open < pressure_span - 1;
+    end else if (pix_out_valid === 1'b1) begin
+      pressure_open  <= 0;
+      pressure_wait  <= 0;
+      pressure_span  <= 1 + int'(pix_random[31:24]) % PRESSURE_OPEN;
+      pressure_held  <= (pressure_held < PRESSURE_HOLD - 1) ? pressure_held + 1 : 0;
+      pressure_ready <= pressure_held == PRESSURE_HOLD - 1;
+    end else begin
+      pressure_wait <= (stream_live && pix_index < pix_count) ? pressure_wait + 1 : 0;
+      if (pressure_wait == PRESSURE_LIMIT) begin
+        fail($sformatf("tile_%s: pix_out_valid low for %0d cycles while pix_out_ready waits for it (beat %0d of %0d)",
+                       case_name, PRESSURE_LIMIT, pix_index, pix_count));
+      end
+    end
+  end
 
   always @(posedge core_clk) begin
     pix_random    <= next_random(pix_random ^ seed);
@@ -796,6 +837,15 @@ module rfe_tile_tb;
   task automatic test_latency();
     run_case("latency");
     check_latency(1'b1);
+    run_case("holds");
+    check_latency(1'b0);
+
+    // Gaps in the input alone leave the latency limit in force
+    feed_gaps = 1'b1;
+    run_case("holds");
+    check_latency(1'b0);
+    run_case("latency");
+    check_latency(1'b0);
   endtask
 
   task automatic test_stalls();
@@ -803,10 +853,28 @@ module rfe_tile_tb;
     run_case("stalls");
   endtask
 
+  // Row tags count from 0 after the power-on reset, so tile_tags runs first
+  // and its rows 12 and 13 carry tags 12 and 13.
   task automatic test_errors();
+    run_case("tags");
+    ring_wait(12);
+    ring_expect(ADDR_STATUS, case_status, "STATUS after tile_tags");
+
+    ring_write(ADDR_STATUS, 32'h0000_0107);
+    ring_wait(12);
+    ring_expect(ADDR_STATUS, 32'h0, "STATUS cleared after tile_tags");
     run_case("errors");
     ring_wait(12);
     ring_expect(ADDR_STATUS, case_status, "STATUS after tile_errors");
+  endtask
+
+  // Long back pressure on pix_out and late halo words at row ends
+  task automatic test_pressure();
+    pressure = 1'b1;
+    run_case("dense");
+    run_case("escapes");
+    run_case("holds");
+    run_case("tags");
   endtask
 
   // Random point in mid-traffic, counted in accepted input beats
@@ -1014,6 +1082,32 @@ module rfe_tile_tb;
     ring_write(ADDR_STATUS, 32'h0000_0100);
     ring_wait(12);
     ring_expect(ADDR_STATUS, 32'h0, "STATUS after clearing ROWS_ABORTED");
+
+    // Frame cut by the end of a ring reset. The run of valid bytes starts in
+    // reset, so the cut frame and the three bytes after it must be dropped.
+    // Taken from the first byte after the reset, bytes 9 to 14 would write
+    // STRIPE_COLS.
+    ring_write(ADDR_STRIPE_COLS, 32'h0000_0011);
+    ring_expect(ADDR_STRIPE_COLS, 32'h0000_0011, "STRIPE_COLS before a ring reset");
+    frame  = ring_frame(OP_READ, 2'b00, 4'd3, ADDR_STATUS, 32'h0000_0000);
+    cycles = {};
+    for (int i = 0; i < 6; i++) cycles.push_back({1'b1, frame[8*i +: 8]});
+    frame  = ring_frame(OP_READ, 2'b00, 4'd5, ADDR_STATUS, 32'h3500_4000);
+    for (int i = 0; i < 6; i++) cycles.push_back({1'b1, frame[8*i +: 8]});
+    for (int i = 0; i < 3; i++) cycles.push_back(9'h100);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    foreach (cycles[i]) begin
+      if (i > 0) @(negedge ring_clk);
+      ring_in_valid = cycles[i][8];
+      ring_in_data  = cycles[i][7:0];
+      if (i == RING_RESET_CYCLES) ring_rst_n = 1'b1;
+    end
+    @(negedge ring_clk);
+    ring_in_valid = 1'b0;
+    ring_in_data  = '0;
+    ring_wait(2);
+    ring_expect(ADDR_STRIPE_COLS, 32'h0000_0100, "STRIPE_COLS after a frame cut by the end of a ring reset");
   endtask
 
   // Streams of different widths back to back, with no reset between
@@ -1078,6 +1172,7 @@ module rfe_tile_tb;
       "workload": test_workload();
       "latency":  test_latency();
       "stalls":   test_stalls();
+      "pressure": test_pressure();
       "escapes":  test_plain("escapes", 1'b1);
       "edges":    test_plain("edges", 1'b1);
       "errors":   test_errors();

@@ -4,11 +4,14 @@
 
 `timescale 1ns/1ps
 
-module rfe_tile_tb_halo (
+module rfe_tile_tb_halo #(
+  parameter int HALO_PAUSE = 48
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic [8:0]  stripe_cols,
   input  logic        stalls,
+  input  logic        pauses,
   input  logic [31:0] seed,
   output logic [39:0] rd_data,
   output logic        rd_valid,
@@ -77,6 +80,7 @@ module rfe_tile_tb_halo (
   logic         read_shown;
   logic         read_gap;
   int           words_in_row;
+  int           pause_left;
 
   logic [7:0]   write_column;
   logic [119:0] write_collect;
@@ -86,7 +90,7 @@ module rfe_tile_tb_halo (
   logic [7:0]   write_target;
   logic         write_gap;
 
-  assign rd_valid = word_held && (read_shown || !read_gap);
+  assign rd_valid = word_held && pause_left == 0 && (read_shown || !read_gap);
   assign rd_data  = read_word[40*read_beat +: 40];
   assign wr_ready = rst_n && !write_gap;
 
@@ -97,6 +101,7 @@ module rfe_tile_tb_halo (
     word_held = 1'b0;
     read_shown = 1'b0;
     read_beat = '0;
+    pause_left = 0;
   end
 
   // ----------------------------------------------------------------------
@@ -154,10 +159,12 @@ module rfe_tile_tb_halo (
       read_shown   <= 1'b0;
       words_in_row <= 0;
       words_read   <= 0;
+      pause_left   <= 0;
       for (int word = 0; word < 256; word++) begin
         reads_done[word] = 0;
       end
     end else if (rd_restart) begin
+      pause_left <= 0;
       if (read_beat != 2'd0) begin
         fail($sformatf("halo_rd_restart after beat %0d of a halo word", read_beat));
       end
@@ -180,11 +187,18 @@ module rfe_tile_tb_halo (
         capture_due  <= 1'b1;
       end
 
+      // Under pressure the word before the last of a row is held back, so
+      // the row end meets a late halo word
       if (capture_due) begin
         read_word        <= macro_data;
         read_word_writes <= macro_writes;
         word_held        <= 1'b1;
         capture_due      <= 1'b0;
+        if (pauses && int'(read_column) == int'(stripe_cols) - 2) begin
+          pause_left <= HALO_PAUSE;
+        end
+      end else if (pause_left > 0) begin
+        pause_left <= pause_left - 1;
       end
 
       // Beats to the tile
