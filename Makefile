@@ -177,12 +177,7 @@ early: $(T)/5_place.odb $(P)/1_synth.v
 # Continuous integration
 # ----------------------------------------------------------------------
 ci:
-	python3 -m pytest -q tests
-	signoff run signoff/rfe_tile.toml --only lock,design,bench
-	signoff run signoff/rfe_top.toml --only lock,design,bench
-	$(MAKE) tile-place tile-abstract top-pdn
-	$(MAKE) check-floorplan
-	$(MAKE) early
+	bash scripts/ci.sh
 
 FORCE:
 
