@@ -44,6 +44,9 @@ set skipped 0
 foreach {clock count} $scan_chains {
   foreach cell [all_registers -clock [get_clocks $clock] -cells -edge_triggered] {
     set inst [sta::sta_to_db_inst $cell]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
     if {![string match SDF* [[$inst getMaster] getName]]} {
       puts "Left out of the chains, not a scan flop: [$inst getName] ([[$inst getMaster] getName])"
       incr skipped

@@ -26,6 +26,8 @@ T3      tile   placement, views   53.5      0.0       10.2       not run     not
 T4      tile   placement, views   58.0      0.0       9.5        not run     not    7134.1      none
 T5      tile   placement, views   55.3      0.0       9.4        not run     not    7085.6      `tile_placement.rst`_
 C1      tile   floorplan check    n/a       n/a       n/a        n/a         n/a    n/a         `check_floorplan_bad.rst`_
+B1      tile   global route       -106.8    n/a       13.4       0           not    7951.2      `tile_backend_first.rst`_
+B2      tile   global route       -45.7     n/a       14.8       0           not    7948.4      `tile_route.rst`_
 ======  =====  =================  ========  ========  =========  ==========  =====  ==========  ==============================
 
 2. Cell counts
@@ -72,3 +74,5 @@ the top, which have an asynchronous reset and no scan twin.
 .. _tile_ties.rst: tile_ties.rst
 .. _tile_placement.rst: tile_placement.rst
 .. _check_floorplan_bad.rst: check_floorplan_bad.rst
+.. _tile_backend_first.rst: tile_backend_first.rst
+.. _tile_route.rst: tile_route.rst
