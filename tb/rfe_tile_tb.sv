@@ -224,7 +224,7 @@ module rfe_tile_tb;
     case_status      = meta[4];
     block_count      = int'(meta[5]);
     row_count        = int'(meta[6]);
-    case_cols        = (case_stripe_cols < 2) ? 9'd2 :
+    case_cols        = (case_stripe_cols < 4) ? 9'd4 :
                        (case_stripe_cols > 256) ? 9'd256 : case_stripe_cols[8:0];
 
     if (blk_count < 1 || blk_count >= MAX_BLK_BEATS || pix_count >= MAX_PIX_BEATS ||
