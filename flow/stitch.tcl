@@ -156,7 +156,7 @@ while {[gets $plan line] >= 0} {
     incr stitched
   }
 
-  # The RTL ties scan_out low: the tie's loads move to the last flop.
+  # The tie that the RTL puts on scan_out gives its loads to the last flop
   set port_net [[$block findBTerm $scan_out] getNet]
   set moved 0
   foreach iterm [$port_net getITerms] {
