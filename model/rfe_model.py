@@ -13,7 +13,7 @@ from .demosaic import demosaic_array
 # ----------------------------------------------------------------------
 # Sizes
 # ----------------------------------------------------------------------
-MIN_STRIPE_COLS  = 2
+MIN_STRIPE_COLS  = 4
 MAX_STRIPE_COLS  = 256
 HALO_WORDS       = 256
 HALO_BEATS       = 4

@@ -197,7 +197,7 @@ def test_one_stripe_frame():
     assert result.status == 0 and result.block_count == 12
 
 
-@pytest.mark.parametrize("width, rows", [(4, 3), (2, 2), (7, 2)])
+@pytest.mark.parametrize("width, rows", [(4, 3), (5, 2), (7, 2)])
 def test_stripes_match_frame(width, rows):
     frame = scenes.noisy_frame(rows, 8 * (width - 1) + 1, 30.0, seed=width)
     result = run_top(frame, [width] * 8, 0xFF)
@@ -270,10 +270,10 @@ def test_halo_beats():
 
 
 def test_stripe_cols_clamp():
-    assert [clamp_stripe_cols(v) for v in (0, 1, 2, 255, 256, 257, 511)] == [2, 2, 2, 255, 256, 256, 256]
-    frame = scenes.noisy_frame(1, 2, 30.0, seed=12)
+    assert [clamp_stripe_cols(v) for v in (0, 1, 3, 4, 255, 256, 257, 511)] == [4, 4, 4, 4, 255, 256, 256, 256]
+    frame = scenes.noisy_frame(1, 4, 30.0, seed=12)
     beats = flatten_rows(middle_stripe(frame))
-    assert run_tile(beats, 0).pixel_beats == run_tile(beats, 2).pixel_beats
+    assert run_tile(beats, 0).pixel_beats == run_tile(beats, 4).pixel_beats
 
 
 def test_first_row_needs_halo():
@@ -359,20 +359,20 @@ def test_short_and_long_rows():
 
 
 def test_truncated_block():
-    frame = scenes.noisy_frame(2, 3, 30.0, seed=18)
+    frame = scenes.noisy_frame(2, 4, 30.0, seed=18)
     rows = middle_stripe(frame)
-    rows[1][2] = rows[1][2][:-1]
-    result = run_tile(flatten_rows(rows), 3)
+    rows[1][3] = rows[1][3][:-1]
+    result = run_tile(flatten_rows(rows), 4)
     assert result.status == ERROR_ROW | 1 << 8
-    assert result.blocks[5].substituted
+    assert result.blocks[7].substituted
 
 
 def test_substitute_keeps_edge_shape():
-    frame = scenes.noisy_frame(2, 3, 30.0, seed=19)
-    rows = stripe_blocks(frame, 0, 3)
+    frame = scenes.noisy_frame(2, 4, 30.0, seed=19)
+    rows = stripe_blocks(frame, 0, 4)
     rows[1][0] = [rows[1][0][0] ^ (1 << 56)] + rows[1][0][1:]
-    result = run_tile(flatten_rows(rows), 3)
-    assert len(result.pixel_beats) == 2 * (12 + 16 + 20)
+    result = run_tile(flatten_rows(rows), 4)
+    assert len(result.pixel_beats) == 2 * (12 + 16 + 16 + 20)
 
 
 def test_rows_aborted_saturates():
