@@ -93,10 +93,19 @@ reported at this stage.
 5. Open items
 =============
 
-Detailed routing ran at about 4.5 minutes for each tenth of its first
-iteration on six threads, with 5,264 violations open at 60%. It had not
-finished when this record was written, so run B2 has no DRC count, fill,
-GDS, routed views, extracted timing or routed skew yet. The tile views
+The first detailed routing iteration took about 55 minutes on six
+threads and ended with 14,667 violations, which the later iterations must
+clear.
+
+.. code-block:: text
+
+   Completing 100% with 9519 violations.
+   [INFO DRT-0199]   Number of violations = 14667.
+   [INFO DRT-0195] Start 1st optimization iteration.
+
+Detailed routing had not finished when this record was written, so run
+B2 has no DRC count, fill, GDS, routed views, extracted timing or routed
+skew yet. The tile views
 that the top reads still come from placement, and the top was placed on
 an abstract of 82.242 by 162.54 um, while this run's die is 82.62 by
 163.08 um. The floorplan sizes the die from each run's cell area, so a
