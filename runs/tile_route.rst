@@ -93,7 +93,7 @@ reported at this stage.
 5. Open items
 =============
 
-The first detailed routing iteration took about 55 minutes on six
+The first detailed routing iteration took 61 minutes on six
 threads and ended with 14,667 violations, which the later iterations must
 clear.
 
