@@ -61,6 +61,7 @@ def main():
                         metavar=("NAME", "NETLIST", "CHAINS"))
     parser.add_argument("--models", nargs="*", default=[], help="models of macros in the netlist")
     parser.add_argument("--work", required=True)
+    parser.add_argument("--timeout", type=int, default=3600)
     args = parser.parse_args()
 
     description = json.load(open(args.chains))
@@ -115,7 +116,10 @@ def main():
         fail("iverilog stopped")
 
     run_command = ["vvp", "-n", binary]
-    result = subprocess.run(run_command, capture_output=True, text=True, timeout=3600)
+    try:
+        result = subprocess.run(run_command, capture_output=True, text=True, timeout=args.timeout)
+    except subprocess.TimeoutExpired:
+        fail(f"vvp ran past {args.timeout} s")
     print(result.stdout + result.stderr)
     if result.returncode != 0:
         fail("vvp stopped")
