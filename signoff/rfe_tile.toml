@@ -7,8 +7,8 @@ design  = "designs/rfe_tile.json"
 
 [files]
 synth = "build/tile/1_synth.v"
-odb   = "build/tile/6_final.odb"
-gds   = "build/tile/6_final.gds"
+odb   = "build/tile/9_final.odb"
+gds   = "build/tile/9_final.gds"
 
 # ----------------------------------------------------------------------
 # Modes

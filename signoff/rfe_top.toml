@@ -7,8 +7,8 @@ design  = "design.json"
 
 [files]
 synth = "build/top/1_synth.v"
-odb   = "build/top/6_final.odb"
-gds   = "build/top/6_final.gds"
+odb   = "build/top/9_final.odb"
+gds   = "build/top/9_final.gds"
 
 # ----------------------------------------------------------------------
 # Modes
@@ -35,7 +35,7 @@ model = ["tb/models/fakeram7_256x32.v"]
 [[macro]]
 name = "rfe_tile"
 lef  = "build/tile/rfe_tile.lef"
-gds  = "build/tile/6_final.gds"
+gds  = "build/tile/9_final.gds"
 lib  = { slow = "build/tile/rfe_tile_SS.lib", typical = "build/tile/rfe_tile_TT.lib", fast = "build/tile/rfe_tile_FF.lib" }
 
 # ----------------------------------------------------------------------
