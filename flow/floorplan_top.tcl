@@ -230,17 +230,21 @@ puts "Placed $south_count pins on the south edge and $north_count on the north e
 # Output stream region
 # ----------------------------------------------------------------------
 # The registers that drive the output streams, and those that take
-# m_axis_tready, are kept in the band north of the tiles. Placed freely
-# they sat near the tiles, 300 um from their ports, and the 550 ps port
-# budgets failed by up to 266 ps.
+# m_axis_tready, are fenced into the spine's end north of the tiles.
+# Placed freely they sat near the tiles, 300 um from their ports, and the
+# 550 ps port budgets failed by up to 266 ps. The placer reads the fence
+# from a group in an exclusive region. The fence stops at the macro
+# columns, because port buffers left in a fence over the tiles found no
+# legal row within reach.
 set band_low [expr {$die_height - $north_band + $block_halo}]
 foreach inst [dict values $tiles] {
   set band_low [expr {max($band_low, [microns [[$inst getBBox] yMax]] + $block_halo)}]
 }
 set region [odb::dbRegion_create $block output_streams]
-odb::dbBox_create $region [dbu $core_margin] [dbu $band_low] \
-  [dbu [expr {$die_width - $core_margin}]] [dbu [expr {$die_height - $core_margin}]]
-$region setRegionType INCLUSIVE
+odb::dbBox_create $region [dbu [lindex $west_column 1]] [dbu $band_low] \
+  [dbu [lindex $east_column 0]] [dbu [expr {$die_height - $core_margin}]]
+$region setRegionType EXCLUSIVE
+set stream_group [odb::dbGroup_create $region output_streams]
 
 set stream_registers [concat \
   [get_fanin -to [get_ports {m_axis_tdata m_axis_tvalid m_axis_tlast}] -flat -startpoints_only -only_cells] \
@@ -248,8 +252,8 @@ set stream_registers [concat \
 set members 0
 foreach cell $stream_registers {
   set inst [sta::sta_to_db_inst $cell]
-  if {$inst ne "NULL" && [$inst getRegion] eq "NULL"} {
-    $region addInst $inst
+  if {$inst ne "NULL" && [$inst getGroup] eq "NULL"} {
+    $stream_group addInst $inst
     incr members
   }
 }

@@ -14,8 +14,9 @@ with the func mode constraints, 5% derates, 30 ps setup uncertainty and
 ideal clocks, on placement parasitics. Global routing, detailed routing
 and DRC have not been run yet, so overflow and DRC counts are not
 available. Cell area counts standard cells without taps and end caps.
-Runs T2 to T5 followed the RTL as it was being committed, and T4 only
-confirmed T3 on a later revision.
+Runs T2 to T5 followed the RTL as it was being committed, and T4 and T5
+only confirmed T3 on later revisions. Run T6 was made on committed RTL
+with a clean working tree.
 
 ======  =====  =================  ========  ========  =========  ==========  =====  ==========  ==============================
 Run     Level  Stage reached      WNS (ps)  TNS (ps)  Hold (ps)  Overflow    DRC    Area (um2)  Record
@@ -24,7 +25,12 @@ T1      tile   placement          -111.2    -993.3    11.4       not run     not
 T2      tile   placement, views   -98.3     -927.3    11.4       not run     not    7164.7      `tile_placement.rst`_
 T3      tile   placement, views   53.5      0.0       10.2       not run     not    7232.4      `tile_placement.rst`_
 T4      tile   placement, views   58.0      0.0       9.5        not run     not    7134.1      none
-T5      tile   placement, views   55.3      0.0       9.4        not run     not    7085.6      `tile_placement.rst`_
+T5      tile   placement, views   55.3      0.0       9.4        not run     not    7085.6      none
+T6      tile   placement, views   55.2      0.0       11.3       not run     not    7046.5      `tile_placement.rst`_
+P1      top    placement          -265.6    -13940.6  11.5       not run     not    7440.0      `top_placement.rst`_
+P2      top    placement          -265.6    -13940.6  11.5       not run     not    7440.0      `top_placement.rst`_
+P3      top    detailed place     failed    failed    failed     not run     not    failed      `top_placement.rst`_
+P4      top    placement          -61.7     -4966.9   11.4       not run     not    7430.1      `top_placement.rst`_
 C1      tile   floorplan check    n/a       n/a       n/a        n/a         n/a    n/a         `check_floorplan_bad.rst`_
 B1      tile   global route       -106.8    n/a       13.4       0           not    7951.2      `tile_backend_first.rst`_
 B2      tile   global route       -45.7     n/a       14.8       0           not    7948.4      `tile_route.rst`_
@@ -34,7 +40,7 @@ B2      tile   global route       -45.7     n/a       14.8       0           not
 ==============
 
 The counts below are taken by the scan stage from the synthesized
-netlists of runs T5 and P1, before and after placement. The top's counts
+netlists of runs T6 and P4, before and after placement. The top's counts
 are its own cells, without the eight tiles and sixteen halo macros. The
 SLVT share is the fraction of cells in the SLVT flavour, against a limit
 of 32%.
@@ -42,9 +48,10 @@ of 32%.
 =====================  ========  ======  ========  ==========  ===========  ===========  ==========
 Level                  Cells     Flops   Buffers   Inverters   Clock gates  SLVT share   Area (um2)
 =====================  ========  ======  ========  ==========  ===========  ===========  ==========
-Tile, synthesized      49,984    8,950   4,108     5,019       216          15.0%        6,523.2
-Tile, placed (T5)      47,822    8,950   n/a       n/a         216          10.1%        7,085.6
+Tile, synthesized      49,539    8,830   4,003     4,906       208          15.4%        6,477.6
+Tile, placed (T6)      47,547    8,830   n/a       n/a         208          10.5%        7,046.5
 Top, synthesized       37,385    12,471  2,622     7,048       81           18.5%        5,776.1
+Top, placed (P4)       43,170    12,471  n/a       n/a         81           11.7%        7,430.1
 =====================  ========  ======  ========  ==========  ===========  ===========  ==========
 
 Synthesis maps the flops to LVT and lets ABC choose among the LVT, RVT
@@ -55,14 +62,14 @@ and SLVT cells for delay. The tile's own cells are nearly twice the
 ==============
 
 A chain holds flops of one clock domain and a top-level chain at most
-1,200 flops. The chain counts that follow from runs T5 and P1 are listed
+1,200 flops. The chain counts that follow from runs T6 and P4 are listed
 below, and the package now sets ``TILE_SCAN_CHAINS`` to 9 and
 ``TOP_SCAN_CHAINS`` to 12.
 
 =========  ==========  ==========  ======  =============
 Level      Domain      Scan flops  Chains  Longest chain
 =========  ==========  ==========  ======  =============
-Tile       core_clk    8,789       8       1,099
+Tile       core_clk    8,669       8       1,084
 Tile       ring_clk    161         1       161
 Top        core_clk    12,085      11      1,099
 Top        ring_clk    382         1       382
@@ -74,5 +81,14 @@ the top, which have an asynchronous reset and no scan twin.
 .. _tile_ties.rst: tile_ties.rst
 .. _tile_placement.rst: tile_placement.rst
 .. _check_floorplan_bad.rst: check_floorplan_bad.rst
+.. _top_placement.rst: top_placement.rst
 .. _tile_backend_first.rst: tile_backend_first.rst
 .. _tile_route.rst: tile_route.rst
+
+4. Early sign-off
+=================
+
+The early sign-off runs on the placed databases of runs T6 and P4 both
+ended in SIGNOFF PARTIAL, with lock, placement taps, sdc, constrained and
+exceptions passing. The top's run notes 72 scan pins without a driver,
+since the chains are not stitched in these databases.
