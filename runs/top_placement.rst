@@ -45,9 +45,9 @@ tiles while the ports stand on the north edge.
    g_tile[7].u_output_stream.m_valid$_DFF_P_/QN   m_axis_tvalid[7] (output)   -243.95
    m_axis_tdata[886]$_DFF_P_/QN   m_axis_tdata[886] (output)   -147.46
 
-The port budgets leave 420 ps from ``m_axis_tready`` to the last stage's
-clock gate and 450 ps from that stage to ``m_axis_tdata``, and the path
-above spent 350 ps of it in four wire buffers. The registers that drive
+After the 550 ps port budgets and the 30 ps uncertainty, 420 ps remain
+between a port and the last stage in either direction, and the first path
+above spent about 390 ps of it in four wire buffers. The registers that drive
 ``m_axis_*`` and those that take ``m_axis_tready`` (1,008 in all) were
 therefore put in a region at the north end of the spine.
 
