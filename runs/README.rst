@@ -31,6 +31,7 @@ P1      top    placement          -265.6    -13940.6  11.5       not run     not
 P2      top    placement          -265.6    -13940.6  11.5       not run     not    7440.0      `top_placement.rst`_
 P3      top    detailed place     failed    failed    failed     not run     not    failed      `top_placement.rst`_
 P4      top    placement          -61.7     -4966.9   11.4       not run     not    7430.1      `top_placement.rst`_
+P5      top    placement, repair  2.4       0.0       11.4       not run     not    7431.2      `top_placement.rst`_
 C1      tile   floorplan check    n/a       n/a       n/a        n/a         n/a    n/a         `check_floorplan_bad.rst`_
 B1      tile   global route       -106.8    n/a       13.4       0           not    7951.2      `tile_backend_first.rst`_
 B2      tile   global route       -45.7     n/a       14.8       0           not    7948.4      `tile_route.rst`_

@@ -91,10 +91,35 @@ and a splitter register behind a tile's gate state.
    g_tile[0].u_output_stream.skid_valid[1]$_DFF_P_/QN   m_axis_tdata[75]$_DFF_P_/D   -61.68
    g_tile[4].open$_SDFF_PN1_/QN   blk_data[490]$_DFF_P_/D   -46.77
 
-P4 misses the placement target of -50 ps by 12 ps. Timing repair after
-placement (``place_repair_timing``) is off and has not been tried on the
-top, and 12 slew violations remain on long wires that repair_design left.
-Both are open.
+P4 misses the placement target of -50 ps by 12 ps.
+
+Run P5 repeated P4's placement stage on the same grid database with
+``place_repair_timing`` set to 1, so that repair_timing runs after
+repair_design. It repaired every one of the 367 failing endpoints by
+sizing and a few buffers, and the top now meets the placement target.
+
+.. code-block:: text
+
+   [INFO RSZ-0094] Found 367 endpoints with setup violations.
+   [INFO RSZ-0051] Resized 141 instances: 29 up, 0 up match, 0 down, 112 VT
+
+The figures of P4 and P5 are listed below.
+
+=====================  ==========  ==========
+Figure                 P4          P5
+=====================  ==========  ==========
+Worst slack (ps)       -61.7       +2.4
+TNS (ps)               -4,966.9    0.0
+Hold at SS (ps)        11.4        11.4
+Cell area (um2)        7,430.1     7,431.2
+SLVT share             11.7%       11.9%
+=====================  ==========  ==========
+
+P5 was run with a copy of the settings that differs from the committed
+file only in that setting, which the committed file now carries. P5
+still has 17 slew violations on long spine nets, the worst 330 ps over
+the 320 ps limit (``place13344/A``), which are left to the clock tree and
+routing stages' repair.
 
 4. Not checked
 ==============

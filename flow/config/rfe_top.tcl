@@ -80,5 +80,5 @@ set bump_pitch           50.0
 # Placement
 # ----------------------------------------------------------------------
 set place_density        0.55
-set place_repair_timing  0
+set place_repair_timing  1
 set slack_target         -50

@@ -29,7 +29,7 @@ commit `COMMIT` unless a row names another run.
 | Tile placed at 1.0 GHz, SS, 5% OCV | slack no worse than -50 ps | +55.2 ps | runs T6 |
 | Tile after clock tree, SS / FF hold | setup and hold met | +12.0 ps / +10.0 ps | runs B2 |
 | Tile at global route | setup met | -45.7 ps, no overflow | runs B2 |
-| Top placed at 1.0 GHz, SS, 5% OCV | slack no worse than -50 ps | **-265.6 ps** (output streams) | runs P1 |
+| Top placed at 1.0 GHz, SS, 5% OCV | slack no worse than -50 ps | +2.4 ps, TNS 0, 17 slew violations | runs P5 |
 | Tile cells | about 27,000 (ceiling 54,000) | **49,984** | runs S1 |
 | Top's own cells | about 13,000 (ceiling 26,000) | **37,433** | runs S1 |
 | SLVT share | at most 32% | tile 10.1% placed, top 18.5% synthesized | runs T6, S1 |
@@ -45,11 +45,10 @@ commit `COMMIT` unless a row names another run.
 
 ## Open items
 
-- The top misses placed timing by 215 ps. The worst paths run from
-  `m_axis_tready` at the north edge to the last skid stage of the south
-  tiles' output streams, which the placer left beside their tiles. A fence
-  for those stages north of the tiles was tried and failed legalization
-  (DPL-0036); the fix is still open.
+- The top meets placed timing only after timing repair (run P5: +2.4 ps,
+  from -61.7 ps in P4). Its last output stream stages are fenced at the
+  spine's north end next to their ports, and 17 slew violations on long
+  spine nets remain for the later stages' repair.
 - Both levels are far above their planned cell counts, though under the
   locked ceilings that the size check applies (runs S1 says where the cells
   go).
