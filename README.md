@@ -15,9 +15,10 @@ The placed tile, drawn by `make picture` (`scripts/layout_picture.py`):
 registers coloured by unit, parser blue, decoders orange, store green,
 window network red, lanes purple, ring node cyan, pins on the east edge.
 
-The design is **not signed off**. The state of every target is in the
-table below, and the open items are listed after it. Figures come from
-commit `COMMIT` unless a row names another run.
+The design is **not signed off**: no whole `signoff run` has been made
+yet. The state of every target is in the table below, and the open items
+are listed after it. The figures come from the runs that each row names,
+made on commits up to `5196c93`; runs/ records each one.
 
 ## Targets and results
 
