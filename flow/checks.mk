@@ -41,9 +41,12 @@ define flow_check
 	    echo "flow check $(4) failed"; exit 1; fi
 endef
 
+# The flow optimizes in func mode, so that is the mode checked here. In
+# shift mode the functional D inputs are switched off by case analysis,
+# and which register inputs no mode times is judged by the early sign-off
+# run that CI makes next.
 flow-check-tile: $(T)/6_stitch.odb
 	$(call flow_check,$(T)/6_stitch.odb,func,,tile_func)
-	$(call flow_check,$(T)/6_stitch.odb,shift,,tile_shift)
 
 # A constraint on a port that does not exist must fail the check.
 flow-check-bad: $(T)/6_stitch.odb

@@ -236,6 +236,9 @@ repair_design
 read_constraints func
 
 detailed_placement
+
+# Buffers added on the scan nets arrive without supply connections
+global_connect
 check_placement -verbose
 estimate_parasitics -placement
 

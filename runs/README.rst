@@ -33,6 +33,7 @@ P3      top    detailed place     failed    failed    failed     not run     not
 P4      top    placement          -61.7     -4966.9   11.4       not run     not    7430.1      `top_placement.rst`_
 P5      top    placement, repair  2.4       0.0       11.4       not run     not    7431.2      `top_placement.rst`_
 C1      tile   floorplan check    n/a       n/a       n/a        n/a         n/a    n/a         `check_floorplan_bad.rst`_
+F1      tile   CI flow check      n/a       n/a       n/a        n/a         n/a    n/a         `ci_flow_check.rst`_
 B1      tile   global route       -106.8    n/a       13.4       0           not    7951.2      `tile_backend_first.rst`_
 B2      tile   global route       -45.7     n/a       14.8       0           not    7948.4      `tile_route.rst`_
 ======  =====  =================  ========  ========  =========  ==========  =====  ==========  ==============================
@@ -85,6 +86,7 @@ the top, which have an asynchronous reset and no scan twin.
 .. _top_placement.rst: top_placement.rst
 .. _tile_backend_first.rst: tile_backend_first.rst
 .. _tile_route.rst: tile_route.rst
+.. _ci_flow_check.rst: ci_flow_check.rst
 
 4. Early sign-off
 =================
