@@ -66,6 +66,9 @@ made on commits up to `5196c93`; runs/ records each one.
   specification, section 6.2).
 - Survivors of the mutant draws are listed in the run records; the tile's
   all-module draw has no margin left.
+- CI takes about 45 minutes on a fresh checkout (run F1), over its
+  20-minute aim, mostly in the tile's synthesis and placement and the two
+  mutant checks.
 
 ## Layout of the repository
 
