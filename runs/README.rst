@@ -11,10 +11,10 @@ Bateleur-RFE runs
 
 The flow runs to date are listed below. Timing is at SS (0.63 V, 100 C)
 with the func mode constraints, 5% derates, 30 ps setup uncertainty and
-ideal clocks, on placement parasitics. Global routing, detailed routing
-and DRC have not been run yet, so overflow and DRC counts are not
-available. Runs B1 and B2 are timed with propagated clocks on global-route
-parasitics instead. Cell area counts standard cells without taps and end caps.
+ideal clocks, on placement parasitics. Runs B1 and B2 reached global
+routing and are timed with propagated clocks on global-route parasitics.
+No run has finished detailed routing or DRC, so DRC counts are not
+available. Cell area counts standard cells without taps and end caps.
 Runs T2 to T5 followed the RTL as it was being committed, and T4 and T5
 only confirmed T3 on later revisions. Run T6 was made on committed RTL
 with a clean working tree.
