@@ -103,7 +103,7 @@ $(P)/6_stitch.stamp: $(P)/5_place.odb flow/stitch.tcl flow/stitch_chains.py $(CO
 $(P)/6_stitch.odb: $(P)/6_stitch.stamp
 	$(call run_logged,openroad,$(TOP_ENV) RFE_IN=$(P)/5_place.odb RFE_OUT=$@ $(STAGE_TIME) $(OPENROAD) flow/stitch.tcl)
 
-$(P)/7_cts.stamp: $(P)/6_stitch.odb $(TILE_FINAL_VIEWS) flow/cts.tcl flow/block_clocks_hold.tcl flow/block_clocks_join.tcl $(COMMON) $(TOP_SETTINGS) $(TOP_VIEW_SETTINGS) constraints/rfe_top.sdc FORCE
+$(P)/7_cts.stamp: $(P)/6_stitch.odb $(TILE_FINAL_VIEWS) flow/cts.tcl flow/top_clock_tree.tcl flow/top_clock_balance.tcl $(COMMON) $(TOP_SETTINGS) $(TOP_VIEW_SETTINGS) constraints/rfe_top.sdc FORCE
 	$(content_stamp)
 $(P)/7_cts.odb: $(P)/7_cts.stamp
 	$(call run_logged,openroad,$(TOP_FINAL_ENV) RFE_IN=$(P)/6_stitch.odb RFE_OUT=$@ $(STAGE_TIME) $(OPENROAD) flow/cts.tcl)

@@ -304,6 +304,7 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
         if {$slack > $best_slack} {
           set best $inst
           set best_slack $slack
+          set best_driver $driver
         }
       }
       if {[[$inst getMaster] isSequential]} {
@@ -327,10 +328,22 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
       continue
     }
     dict set tried [$best getName] 1
-    set from [[$best getMaster] getName]
-    $best swapMaster [slower_master [$best getMaster]]
+    set from_master [$best getMaster]
+    set from [$from_master getName]
+    $best swapMaster [slower_master $from_master]
+    # The swap is judged again on the timing with every swap made so far:
+    # judged on its own cell's slack before the swap, hold swaps stacked
+    # on the top's paths and took setup from -787.9 ps to -5348.9 ps (run
+    # E3). A swap that leaves less than setup_reserve through its cell is
+    # taken back.
+    set after_slack [get_property $best_driver slack_max]
+    if {$after_slack ne "INF" && $after_slack ne "" && $after_slack < $setup_reserve} {
+      $best swapMaster $from_master
+      puts [format "  [$best getName]: $from kept, the slower flavour leaves %.1f ps of setup slack" $after_slack]
+      continue
+    }
     lappend swaps [list [$best getName] [[$best getMaster] getName]]
-    puts [format "  [$best getName]: $from to [[$best getMaster] getName] (setup slack %.1f ps) for [get_full_name $endpoint]" $best_slack]
+    puts [format "  [$best getName]: $from to [[$best getMaster] getName] (setup slack %.1f ps, %.1f ps after) for [get_full_name $endpoint]" $best_slack $after_slack]
     incr round_swaps
   }
   incr swapped $round_swaps

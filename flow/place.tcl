@@ -26,6 +26,13 @@ estimate_parasitics -placement
 # scan_en would keep its full fanout on the port.
 unset_case_analysis [get_ports {scan_en test_mode}]
 buffer_ports
+# A fanout limit of the flow's own, beside the Liberty's slew and load
+# limits: a BUFx10 that placement repair gave 119 loads passed on the
+# placement estimates and gave 332 ps at SS and 364 ps at FF on extracted
+# parasitics against the 320 ps slew limit (run B10), and its faster
+# flavour was not enough. At 40 the widest such net has about a third of
+# those loads. The limit is the flow's; the SDC sets none.
+set_max_fanout 40 [current_design]
 repair_design
 read_constraints func
 if {$place_repair_timing} {

@@ -14,7 +14,7 @@ with the func mode constraints, 5% derates, 30 ps setup uncertainty and
 ideal clocks, on placement parasitics, up to run P6. Runs B1 and B2 are
 timed with propagated clocks on global-route parasitics, the clock tree
 runs (B3, C2 to C10) on placement parasitics before repair unless their
-record says otherwise, and the routed and sign-off runs (B5, B7 to B10,
+record says otherwise, and the routed and sign-off runs (B5, B7 to B11,
 R4, E3) on extracted parasitics, at the worst mode and corner for the
 sign-off runs. The DRC column gives the router's violations, or for a
 sign-off run the deck's findings that the sign-off judges. Cell area
@@ -72,6 +72,15 @@ B9   tile   sign-off           -6.3      n/a        not read   0         0      
 B10  tile   sign-off           29.3      0.0        1.8        0         0        7859.5      `tile_signoff_second.rst`_
 R4   top    detailed route     -787.9    n/a        -588.9     0         0        n/a         `top_route_first.rst`_
 E3   top    ECO, set aside     -5348.9   -704010.0  -581.9     n/a       n/a      n/a         `top_route_first.rst`_
+B11  tile   sign-off           16.9      0.0        1.9        0         0        7863.6      `tile_signoff_third.rst`_
+C11  top    clock tree trial   -757.1    n/a        -111.4     not run   not      n/a         `top_clock_balanced.rst`_
+C12  top    clock tree trial   -689.8    n/a        -111.2     not run   not      n/a         `top_clock_balanced.rst`_
+C13  top    clock tree trial   -731.9    n/a        -91.7      not run   not      n/a         `top_clock_balanced.rst`_
+C14  top    clock tree trial   aside     n/a        n/a        not run   not      n/a         `top_clock_balanced.rst`_
+C15  top    clock tree trial   failed    failed     failed     not run   not      n/a         `top_clock_balanced.rst`_
+C16  top    clock tree trial   stopped   stopped    stopped    not run   not      n/a         `top_clock_balanced.rst`_
+P12  top    placement          -269.0    -519909.3  11.4       not run   not      7522.8      `top_clock_balanced.rst`_
+C17  top    clock tree         -556.9    -838411.4  19.4       not run   not      n/a         `top_clock_balanced.rst`_
 ===  =====  =================  ========  =========  =========  ========  =======  ==========  ============================
 
 2. Cell counts
@@ -132,6 +141,8 @@ the top, which have an asynchronous reset and no scan twin.
 .. _tile_signoff_first.rst: tile_signoff_first.rst
 .. _tile_signoff_second.rst: tile_signoff_second.rst
 .. _top_route_first.rst: top_route_first.rst
+.. _tile_signoff_third.rst: tile_signoff_third.rst
+.. _top_clock_balanced.rst: top_clock_balanced.rst
 
 4. Early sign-off
 =================

@@ -43,9 +43,9 @@ step tile_signoff signoff run signoff/rfe_tile.toml -j "$SIGNOFF_CORES"
 # ----------------------------------------------------------------------
 # Top to GDS and its sign-off
 # ----------------------------------------------------------------------
-# The first pass builds the top's tree against the tile's clock tree views
-step top_place    make THREADS="$TOP_PLACE_THREADS" TOP_TILE_VIEWS=build/tile/cts_view top-cts
-step top_build    make THREADS="$TOP_ROUTE_THREADS" TOP_TILE_VIEWS=build/tile/cts_view top-final top-reports
+# The top's tree and routing read the routed tile's views
+step top_place    make THREADS="$TOP_PLACE_THREADS" top-cts
+step top_build    make THREADS="$TOP_ROUTE_THREADS" top-final top-reports
 step top_signoff  signoff run signoff/rfe_top.toml -j "$SIGNOFF_CORES"
 
 # ----------------------------------------------------------------------

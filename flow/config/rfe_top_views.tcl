@@ -15,38 +15,48 @@ set blocks [list [list name rfe_tile lef $tile_views.lef \
 # ----------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------
-# The top's clock runs 700 um up the spine, so the tree gets repeaters
-# every 60 um (runs C1 and C2).
-set cts_extra_options    {-distance_between_buffers 60}
+# The stock tree builder balanced the tile gates' branches against the
+# ungated registers only coarsely: 400 to 900 ps apart (runs C7 and C10).
+# The top draws its own distribution (top_clock_tree.tcl): a trunk up the
+# spine, a one-dimensional H-tree over eight bands of the spine for
+# core_clk's registers, a copy of each clock gate in each band that its
+# loads reach, and a tile tree to each tile's own gate; the tree builder
+# builds the local trees below the band roots and the copies, and
+# top_clock_balance.tcl pads the roots.
+set cts_before_tree      flow/top_clock_tree.tcl
+set cts_after_tree       flow/top_clock_balance.tcl
+set clock_bands          {core_clk 8 ring_clk 1}
+set clock_trunk_cell     BUFx12f_ASAP7_75t_L
+# Repeaters up to 90 um apart: at 51 um each BUFx12f stage of the trunk
+# took 28 ps (first trial of top_clock_tree.tcl), mostly the cell's own
+# delay, and the tile side of the tree sets every register's latency.
+set clock_trunk_step     90.0
+set clock_pad_cell       BUFx2_ASAP7_75t_L
+set clock_pad_step_ps    14.0
+set clock_pad_passes     5
+# Mean arrival of the tile's port registers behind its clock pin at SS,
+# which the tile's pin must come ahead of the top's registers: 373 ps for
+# core_clk and 160 ps for ring_clk in the tile's sign-off run B10, with
+# its ports' driving cell (BUFx2, about 20 ps) taken off.
+set block_clock_latency_ps {core_clk 350.0 ring_clk 140.0}
 
-# Scripts around the tree builder: block_clocks_hold.tcl before it and
-# block_clocks_join.tcl after it.
-set cts_before_tree      flow/block_clocks_hold.tcl
-set cts_after_tree       flow/block_clocks_join.tcl
+# Combinational depth of the enable logic that moves beside the gate
+# copies (top_clock_tree.tcl)
+set ct_cone_depth        6
 
-# The tiles' clock pins stay on their gates' nets, so the tree builder
-# takes them as macro sinks with the insertion delay that the tile view
-# gives. Held off and joined after the tree, they left the tile gates
-# cloned half-way up the spine all the same (run C3).
-set block_clock_pins     {}
+# Hold buffers that the top's own repair may add, in percent of the
+# cells: the stage's repair stopped at RSZ-0060 after 11,259 buffers with
+# 29 ps of hold still missing at the SRAMs' write data (trial of
+# top_clock_balance.tcl with the stage's repair).
+set clock_hold_buffer_percent 60
 
-# Each tile's output stream, at the spine's north end, gets a copy of the
-# tile's gate next to it (run C4).
-set split_gate_pattern   {g_tile*.u_clock_gate.u_icg}
-set split_gate_distance  150.0
+# Clock gates at ICGx4 (run C4)
+set clock_gate_size      x4
 
-# Clock gates at ICGx4, a buffer next to each clock port, and the wires
-# from those buffers to the tree buffered (runs C5 and C6)
-set clock_gate_size        x4
-set clock_port_buffers     {core_clk ring_clk}
-set clock_port_buffer_cell BUFx12f_ASAP7_75t_L
-
-# With 400 to 900 ps of skew between the clock gates' branches (run C7),
-# hold repair ran out of buffers (run C8). The first pass repairs setup
-# after the tree and leaves hold, in this stage and in routing, to a tree
-# with less skew.
-set clock_tree_timing_repair 0
-set clock_tree_setup_repair  1
+# With the gates' branches balanced, setup and hold are repaired after
+# the tree: by top_clock_balance.tcl in the clock tree stage, with the
+# allowance above, and by the routing stage at global route.
+set clock_tree_timing_repair 1
 
 # ----------------------------------------------------------------------
 # Timing ECO

@@ -15,9 +15,8 @@ The routed tile, drawn by `make picture` (`scripts/layout_picture.py`):
 registers coloured by unit, parser blue, decoders orange, store green,
 window network red, lanes purple, ring node cyan, pins on the east edge.
 
-The design is **not signed off**. The tile's whole sign-off run (run B10)
-passes 26 checks and fails one, the slew of a single net, which stands in
-`signoff/pending` with the tile's clock spread. The top is routed and
+The design is **not signed off** as a whole. The tile is: its whole
+sign-off run (run B11) ends in SIGNOFF PASS. The top is routed and
 streamed to GDS, but its first clock tree leaves its timing far from
 closed, and its whole run fails as listed below. The figures come from
 the runs that each row names, made on commits up to `83709a5`; runs/
@@ -27,16 +26,16 @@ records each run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Tile throughput | at most 20 cycles a block | 17.45 | B10 sign-off, bench |
+| Tile throughput | at most 20 cycles a block | 17.45 | B11 sign-off, bench |
 | Top throughput, eight tiles | at most 20 cycles a block | 19.25 (600-bit blocks) | top sign-off, bench |
-| Latency, last beat to first pixel | at most 24 cycles | 22 | B10 sign-off, bench |
-| Tile timing, extracted, both modes, SS/TT/FF | setup and hold met | setup +29.3 ps, hold +1.8 ps | B10 |
-| Tile sign-off, whole run | SIGNOFF PASS | **FAIL** on electrical only (31 pins of one net over the 320 ps slew limit at SS) | B10 |
+| Latency, last beat to first pixel | at most 24 cycles | 22 | B11 sign-off, bench |
+| Tile timing, extracted, both modes, SS/TT/FF | setup and hold met | setup +16.9 ps, hold +1.9 ps | B11 |
+| Tile sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 27 checks | B11 |
 | Tile routing, DRC, LVS, RTL and netlist equivalence | clean | pass (DRC deck on 36 of 153 windows) | B10 |
 | Tile static IR drop | at most 0.4% | 0.342% | B10 |
-| Tile power, workload at TT | | 19.07 mW (sign-off), 21.10 mW (`make power-tile`, B8) | B10, B8 |
+| Tile power, workload at TT | | 19.18 mW (sign-off), 21.10 mW (`make power-tile`, B8) | B11, B8 |
 | Standby, enabled idle tile | at most 12% of full-load cell power | 3.63% (0.766 of 21.098 mW) | B8, `make power-tile` |
-| Skew within a tile | at most 80 ps | **163.8 ps** at SS (core_clk) | B10, `make tile-skew` |
+| Skew within a tile | at most 80 ps | **162.2 ps** at SS (core_clk) | B11, `make tile-skew` |
 | Port registers' skew, tile | signoff's bound (50 ps) | 25.4 ps | B10 |
 | Top routed | routed, GDS | 0 router violations, GDS written | R4 |
 | Top timing, extracted | setup and hold met | **setup -787.9 ps, hold -588.9 ps** (SS) | R4 |
@@ -70,9 +69,8 @@ records each run.
 
 ## Open items
 
-- Tile: one net of 119 loads breaks the slew limit (0.332 ns at SS
-  against 0.32 ns) on extracted parasitics, and the tile's clock spread is
-  163.8 ps against 80 ps. Both stand in `signoff/pending`.
+- Tile: its clock spread is 162.2 ps against 80 ps (`make tile-skew`,
+  run B11), in `signoff/pending` as `tile_clock_skew`.
 - Top: the clock tree's gated branches lie 400 to 900 ps apart, so setup
   (-787.9 ps) and hold (-588.9 ps) miss by far, hold was not repaired,
   and the skew across levels is 534.5 ps. The output streams' ready path
