@@ -81,6 +81,9 @@ C15  top    clock tree trial   failed    failed     failed     not run   not    
 C16  top    clock tree trial   stopped   stopped    stopped    not run   not      n/a         `top_clock_balanced.rst`_
 P12  top    placement          -269.0    -519909.3  11.4       not run   not      7522.8      `top_clock_balanced.rst`_
 C17  top    clock tree         -556.9    -838411.4  19.4       not run   not      n/a         `top_clock_balanced.rst`_
+R5   top    detailed route     -490.7    n/a        -8.7       0         0        n/a         `top_route_second.rst`_
+E4   top    ECO                -490.7    -602062.8  5.0        n/a       n/a      n/a         `top_route_second.rst`_
+S5   top    sign-off           -485.3    n/a        -102.1     0         0        9223.0      `top_route_second.rst`_
 ===  =====  =================  ========  =========  =========  ========  =======  ==========  ============================
 
 2. Cell counts
@@ -143,6 +146,7 @@ the top, which have an asynchronous reset and no scan twin.
 .. _top_route_first.rst: top_route_first.rst
 .. _tile_signoff_third.rst: tile_signoff_third.rst
 .. _top_clock_balanced.rst: top_clock_balanced.rst
+.. _top_route_second.rst: top_route_second.rst
 
 4. Early sign-off
 =================

@@ -39,6 +39,13 @@ if {{$routed}} {{
 foreach clock [all_clocks] {{
   set name [get_name $clock]
   foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {{
+    # A hard block's or an SRAM's clock pins are no registers of this
+    # level: OpenSTA lists every clock pin of a block that any clock
+    # reaches, and a tile's pins come ahead of the top's registers by the
+    # tile's own insertion delay. Blocks are judged by their BLOCK lines.
+    if {{[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]}} {{
+      continue
+    }}
     puts "REGISTER $name [get_full_name $pin] [get_property $pin arrival_max_rise]"
   }}
 }}

@@ -17,10 +17,13 @@ window network red, lanes purple, ring node cyan, pins on the east edge.
 
 The design is **not signed off** as a whole. The tile is: its whole
 sign-off run (run B11) ends in SIGNOFF PASS. The top is routed and
-streamed to GDS, but its first clock tree leaves its timing far from
-closed, and its whole run fails as listed below. The figures come from
-the runs that each row names, made on commits up to `83709a5`; runs/
-records each run.
+streamed to GDS from make on its own clock distribution (runs C17, R5
+and E4): hold is met in the functional mode at every corner and its
+registers lie within 57.5 ps, but setup misses by 485 ps and its whole
+run fails as listed below. The figures come from the runs that each row
+names, made on commit `c49d94f` (runs B11, P12, C17, R5, E4 and the top's
+sign-off run S5) and on earlier commits for the rows that name earlier
+runs; runs/ records each run.
 
 ## Targets and results
 
@@ -31,21 +34,24 @@ records each run.
 | Latency, last beat to first pixel | at most 24 cycles | 22 | B11 sign-off, bench |
 | Tile timing, extracted, both modes, SS/TT/FF | setup and hold met | setup +16.9 ps, hold +1.9 ps | B11 |
 | Tile sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 27 checks | B11 |
-| Tile routing, DRC, LVS, RTL and netlist equivalence | clean | pass (DRC deck on 36 of 153 windows) | B10 |
-| Tile static IR drop | at most 0.4% | 0.342% | B10 |
+| Tile routing, DRC, LVS, RTL and netlist equivalence | clean | pass | B11 |
+| Tile static IR drop | at most 0.4% | 0.342% | B11 |
 | Tile power, workload at TT | | 19.18 mW (sign-off), 21.10 mW (`make power-tile`, B8) | B11, B8 |
 | Standby, enabled idle tile | at most 12% of full-load cell power | 3.63% (0.766 of 21.098 mW) | B8, `make power-tile` |
 | Skew within a tile | at most 80 ps | **162.2 ps** at SS (core_clk) | B11, `make tile-skew` |
-| Port registers' skew, tile | signoff's bound (50 ps) | 25.4 ps | B10 |
-| Top routed | routed, GDS | 0 router violations, GDS written | R4 |
-| Top timing, extracted | setup and hold met | **setup -787.9 ps, hold -588.9 ps** (SS) | R4 |
-| Skew across levels | at most 100 ps | **534.5 ps** (core_clk, SS) | R4, `clock_skew.py --level top` |
+| Port registers' skew, tile | signoff's bound (50 ps) | 27.8 ps | B11 |
+| Top routed | routed, GDS | 0 router violations, GDS written by `make top-final` | R5 |
+| Top timing, sign-off, func | setup and hold met | **setup -485.3 ps** (SS; 4,169 of 27,510 endpoints, worst the scan outputs and gate enables), hold +11.1 ps (SS), +0.9 ps (FF) | S5 |
+| Top timing, sign-off, shift | setup and hold met | setup +801 ps, **hold -102 ps** (SS) at the reset synchronizers' inputs from the reset ports | S5 |
+| Skew, top registers | | 57.5 ps (core_clk), 30.3 ps (ring_clk) at SS | R5, `make top-skew` |
+| Skew across levels | at most 100 ps | **202.9 ps** (core_clk, SS; the tile's own 166.6 ps inside it), ring_clk 46.1 ps | R5, `make top-skew` |
+| Flat timing, both netlists and SPEFs | setup and hold met | **setup -480.8 ps** (SS), hold +14.9 ps (SS), +1.9 ps (FF) | R5, `make flat-timing` |
 | Tile cells | about 27,000 (ceiling 54,000) | **49,665** | B10 synthesis |
-| Top's own cells | about 13,000 (ceiling 26,000) | 48,728 in the final netlist (the sign-off size check passes) | R4 |
-| SLVT share | at most 32% | 8.91% of 492,176 cells (top 11.36%, tile 8.64%) | R4, B10, `make slvt-share` |
+| Top's own cells | about 13,000 (ceiling 26,000) | 63,928 in the final netlist, 14,226 of them hold buffers (the sign-off size check passes) | R5 |
+| SLVT share | at most 32% | 8.76% of 511,936 cells (top 9.01%, tile 8.73%) | R5, B11, `make slvt-share` |
 | Scan shift | every chain shifts | tile: 9 chains pass, a cut chain fails; top: 84 chains pass (2,206 cycles) | `make scan-sim-tile`, `scan-sim-top` |
-| Coverage | 90% of lines and branches | tile 96.78% / 96.04%, top 96.97% / 96.52% | B10 and top sign-off |
-| Mutants, tile | 26 of 30, 14 of 20 | 26 of 30, 16 of 20 | B10 |
+| Coverage | 90% of lines and branches | tile 96.78% / 96.04%, top 96.97% / 96.52% | B11 and top sign-off R4 |
+| Mutants, tile | 26 of 30, 14 of 20 | 26 of 30, 16 of 20 | B11 |
 | Mutants, top | 26 of 30, 14 of 20 | 29 of 30, 15 of 20 | runs V7 |
 | 4K video on two tiles | at most 18% of full-load cell power | not measured on the final netlists | `make power-top` |
 | IR sum of both levels | at most 2.4% at peak load | not measured (needs the top's sign-off IR figure) | `make ir-sum` |
@@ -56,52 +62,54 @@ records each run.
   a chain, at most 1,200 flops a top-level chain, clock gates' test pins
   on scan_en, and a buffer on every scan input. The scan shift simulation
   passes through every chain of the tile and fails on a cut chain.
-- The tile's clock tree, routing, timing ECO, fill, GDS and views. The
-  views are written one corner a session from the routed database with
-  its SPEF (`build/tile/9_final.lef`, `9_final_{SS,TT,FF}.lib`), and the
-  tile's pin order file is `build/tile/rfe_tile.pins.tsv`.
-- The tile's sign-off checks other than electrical, the RTL check among
-  them after synthesis stopped widening memories (run B7).
-- The top's placement, clock tree and routing to GDS with no routing
-  violation (runs P11, C10 and R4).
+- The tile, signed off: SIGNOFF PASS on its whole run (run B11), after
+  placement got a fanout limit of its own (the slew miss of run B10). Its
+  clock tree, routing, timing ECO, fill, GDS and views come from make.
+  The views are written one corner a session from the routed database
+  with its SPEF (`build/tile/9_final.lef`, `9_final_{SS,TT,FF}.lib`), and
+  the tile's pin order file is `build/tile/rfe_tile.pins.tsv`.
+- The top's own clock distribution (`flow/top_clock_tree.tcl`,
+  `flow/top_clock_balance.tcl`, record `top_clock_balanced.rst`): a trunk
+  and H-trees over the spine's bands and the tile rows, each clock gate
+  copied by band, roots padded so that the top's registers share one mean
+  arrival and each tile's pin comes ahead of it by the tile's insertion
+  delay. Top registers lie within 57.5 ps at SS (534.5 ps across levels
+  in run R4), and hold is met in the functional mode at every corner.
+- The top to GDS from make with no routing violation, against the routed
+  tile's views (runs P12, C17, R5), and the timing ECO, which now judges
+  each hold swap again on the timing with every earlier swap made (run
+  E4; run E3 had taken setup to -5348.9 ps).
 - RTL freeze at `34825f1`, declared here and in the specification,
   section 11. Coverage runs in CI.
 
 ## Open items
 
-- Tile: its clock spread is 162.2 ps against 80 ps (`make tile-skew`,
-  run B11), in `signoff/pending` as `tile_clock_skew`.
-- Top: the clock tree's gated branches lie 400 to 900 ps apart, so setup
-  (-787.9 ps) and hold (-588.9 ps) miss by far, hold was not repaired,
-  and the skew across levels is 534.5 ps. The output streams' ready path
-  spans 600 um of the spine. Records `top_clock_tree.rst`,
-  `top_floorplan_north.rst` and `top_route_first.rst` give the causes and
-  the next steps.
-- Top: the timing ECO made setup worse on the top (run E3) and was set
-  aside; the top's fill and GDS were made by running `flow/finish.tcl` on
-  the routed database by hand, so `make top-final` does not rebuild the
-  same GDS until the ECO judges a swap against every path through it.
-- Top: its whole sign-off run (`signoff run signoff/rfe_top.toml`, run R4)
-  passes 21 checks, DRC, routing, equivalence, RTL, crossings, bench and
-  gatesim among them, and fails slack, clocks, electrical, lvs (one short
-  of a top wire with tile 7's own metal), macros (the tile abstract it was
-  routed with is not the routed tile's), ir (VSS 2.0036% against 2.0%)
-  and levels (the tile's own run fails). Each stands in `signoff/pending`
-  with its figure and cause. It also failed structure on the 64 constant
-  bits of the output streams, which are now listed with their reason; a
-  run of that check alone then passed.
-- Flat timing of both netlists (`make flat-timing`): setup -685.2 ps,
-  hold -588.9 ps at SS and -362.5 ps at FF.
-- The top was built against the tile's clock tree views and is judged
-  against the routed tile's views.
-- Power on the final top netlist (full load and 4K video) and the IR sum
-  of both levels were not run in this pass.
+- Top: its whole sign-off run (run S5, `signoff run signoff/rfe_top.toml`)
+  fails (22 checks pass; slack, clocks, electrical, lvs and macros stay
+  open); each miss stands in `signoff/pending` with its figure and cause.
+  Setup in the functional mode misses by 485.3 ps at SS: the north
+  tiles' scan outputs run 650 um to their ports at the south edge, and
+  the SDC times the scan ports with the core budget in both modes, and
+  some clock gates' copies lie far from their enable logic. In the shift
+  mode hold misses by 102 ps at the reset synchronizers, whose inputs come
+  from the reset ports through the bypass; the flow repairs hold in the
+  functional mode only. About nine pins break the 320 ps slew limit on
+  long wires. Record `top_route_second.rst`.
+- Skew across levels is 202.9 ps (core_clk, SS), most of it the tile's
+  own 166.6 ps; the tile's spread is 162.2 ps against 80 ps
+  (`make tile-skew`).
+- Flat timing of both netlists (`make flat-timing`): setup -480.8 ps at
+  SS on the same scan outputs; hold +14.9 ps (SS) and +1.9 ps (FF).
+- Power on the final top netlist (full load and 4K video) was not run in
+  this pass: run beside the top's sign-off, it would have shared the
+  machine's memory, which an earlier sign-off run already ran out of.
 - Both levels are far above their planned cell counts, under the locked
-  ceilings.
+  ceilings. The top has 63,928 cells, 14,226 of them hold buffers.
 - The top workload is run at 600 bits a block on 32-block stripes. At
   exactly 640 bits the link itself needs 20.04 cycles a received block
   (specification, section 6.2).
-- CI takes about 25 minutes on a fresh checkout.
+- CI takes about 28 minutes on a fresh checkout (`bash .ci/run` on a
+  clone of `c49d94f`: 13 of 13 steps passed).
 
 ## Layout of the repository
 
