@@ -22,8 +22,9 @@ and E4): hold is met in the functional mode at every corner and its
 registers lie within 57.5 ps, but setup misses by 485 ps and its whole
 run fails as listed below. The figures come from the runs that each row
 names, made on commit `c49d94f` (runs B11, P12, C17, R5, E4 and the top's
-sign-off run S5) and on earlier commits for the rows that name earlier
-runs; runs/ records each run.
+sign-off run S5; the top's skew with the skew script of `7db4bac`) and on
+earlier commits for the rows that name earlier runs; runs/ records each
+run.
 
 ## Targets and results
 
