@@ -117,8 +117,14 @@ clean-tile:
 # ----------------------------------------------------------------------
 P            := $(BUILD)/top
 TOP_SETTINGS := flow/config/rfe_top.tcl
-TOP_ENV      := RFE_SETTINGS=$(TOP_SETTINGS)
-TILE_VIEWS   := $(T)/rfe_tile.lef $(T)/rfe_tile_SS.lib $(T)/rfe_tile_TT.lib $(T)/rfe_tile_FF.lib
+# The top is floorplanned, placed and routed against the routed tile's
+# views, so that its layout holds the abstract that sign-off compares with
+# the tile's GDS. CI, which does not route the tile, names the placed
+# tile's views (TOP_PLACE_VIEWS=build/tile/rfe_tile) to reach the top's
+# power grid.
+TOP_PLACE_VIEWS ?= $(T)/9_final
+TOP_ENV      := RFE_SETTINGS=$(TOP_SETTINGS) RFE_TILE_VIEWS=$(TOP_PLACE_VIEWS)
+TILE_VIEWS   := $(TOP_PLACE_VIEWS).lef $(TOP_PLACE_VIEWS)_SS.lib $(TOP_PLACE_VIEWS)_TT.lib $(TOP_PLACE_VIEWS)_FF.lib
 
 top: top-place
 top-synth:     $(P)/1_synth.v

@@ -53,6 +53,15 @@ if {$mode eq "shift"} {
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
+# The flow's stages repair slew to a limit of their own below the
+# Liberty's 320 ps, which its settings give as flow_max_transition_ps:
+# eight long nets that the routing stage's repair passed on its estimates
+# reached up to 453 ps on extracted parasitics (run S5). Sign-off reads
+# this file without that setting and holds the Liberty's limit.
+if {[info exists ::flow_max_transition_ps]} {
+  set_max_transition $::flow_max_transition_ps [current_design]
+}
+
 # ----------------------------------------------------------------------
 # Derates
 # ----------------------------------------------------------------------
@@ -124,6 +133,17 @@ set_input_delay  {*}$core_outside -max $port_delay $scan_inputs
 set_input_delay  {*}$core_outside -min 0           $scan_inputs
 set_output_delay {*}$core_outside -max $port_delay $scan_outputs
 set_output_delay {*}$core_outside -min 0           $scan_outputs
+
+# The tester samples scan_out only in scan shift, with scan_en at 1 and
+# core_clk at 100 MHz, and nothing inside the block reads the port
+# (integration notes, section 2). In func a scan output carries the last
+# flop of its chain, whose value no receiver takes, so its setup path is
+# false there; shift times the same paths at 10 ns. The hold check stays,
+# as for every clocked port. A north tile's chain runs about 650 um to
+# its port at the south edge.
+if {$mode eq "func"} {
+  set_false_path -setup -to $scan_outputs
+}
 
 # The tiles' timing views check their scan data pins whatever scan_en is.
 # In func, scan_en is held at 0 and no scan flop in a tile captures SI,

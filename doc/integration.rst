@@ -25,6 +25,10 @@ time. They are synchronized inside the block and must be held for at least
 ``s_axis`` until both resets have ended and the ring registers have reached
 the core, a few ``ring_clk`` cycles later.
 
+``scan_out`` is sampled only in scan shift, with ``scan_en`` at 1 and the
+clocks at 100 MHz. In functional mode it carries the last flop of each chain
+and is timed for hold only: a receiver must not sample it then.
+
 3. Bring-up
 ===========
 

@@ -86,4 +86,4 @@ picture-top:
 	$(PYTHON_EXE) scripts/layout_picture.py $(X)/top.def doc/images/top_routed.png 300 \
 	  $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(ASAP7_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
 	  $(ASAP7_LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(ASAP7_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef \
-	  $(ASAP7_LEF)/fakeram_256x128.lef $(ASAP7_LEF)/fakeram7_256x32.lef $(abspath $(T)/rfe_tile.lef)
+	  $(ASAP7_LEF)/fakeram_256x128.lef $(ASAP7_LEF)/fakeram7_256x32.lef $(abspath $(T)/9_final.lef)

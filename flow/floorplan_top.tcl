@@ -247,7 +247,11 @@ puts "Placed $south_count pins on the south edge and $north_count on the north e
 # m_axis_tready are left out: since the skid stages are registers (run
 # P7), that fanout reaches every stage, and the logic between them was
 # placed inside the fence, where 70 cells then found no legal site (run
-# P9).
+# P9). The last stage's logic therefore lies halfway down the spine, and
+# the ready path misses its budget (runs P12 and S5). Four fences of the
+# whole last stage (the ready fan-out, 5,160 cells) failed in legalisation,
+# since the global placer places a group apart from the other cells and
+# only within its region's bounding box (record top_stream_fence.rst).
 set band_low [expr {$die_height - $north_band + $block_halo}]
 foreach inst [dict values $tiles] {
   set band_low [expr {max($band_low, [microns [[$inst getBBox] yMax]] + $block_halo)}]

@@ -513,6 +513,35 @@ unset_case_analysis [get_ports scan_en]
 set_false_path -hold -from [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -max_buffer_percent $clock_hold_buffer_percent
 read_constraints func
+
+# ----------------------------------------------------------------------
+# 6. Reset ports in shift
+# ----------------------------------------------------------------------
+# In shift each reset port is an input of its own clock, and its hold
+# and removal checks count from the registers' mean clock arrival with
+# early derates against the late arrival at its synchronizer's flops,
+# with no common path to credit. One buffer from the port gave -121.6 ps
+# of removal slack at SS (trial of this stage) and sign-off found -102 ps
+# (run S5). The func constraints have no hold relation at these ports,
+# so the repairs above pass them over. Here the ports take the shift
+# mode's case analysis and minimum input delays for one hold repair with
+# its own margin, and the func constraints are then restored. The reset
+# release in func, bounded to 1000 ps, keeps over 900 ps of slack.
+set reset_ports [get_ports {core_rst_n ring_rst_n}]
+unset_path_exceptions -hold -from $reset_ports
+set_case_analysis 1 [get_ports {scan_en test_mode}]
+set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports core_rst_n]
+set_input_delay {*}[at_mean_arrival ring_clk] -min 0 [get_ports ring_rst_n]
+puts [format "Reset ports in shift: hold %.1f ps (SS), %.1f ps (FF)" \
+  [expr {[sta::worst_slack_scene [sta::find_scene SS] min] * 1e12}] \
+  [expr {[sta::worst_slack_scene [sta::find_scene FF] min] * 1e12}]]
+repair_timing -hold -hold_margin $reset_hold_margin -allow_setup_violations
+puts [format "Reset ports in shift after repair: hold %.1f ps (SS), %.1f ps (FF)" \
+  [expr {[sta::worst_slack_scene [sta::find_scene SS] min] * 1e12}] \
+  [expr {[sta::worst_slack_scene [sta::find_scene FF] min] * 1e12}]]
+unset_input_delay -min $reset_ports
+read_constraints func
+
 repair_design -slew_margin 15
 global_connect
 detailed_placement

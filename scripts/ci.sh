@@ -63,8 +63,8 @@ step top_four_state  make xcheck-top
 step tile_place      make THREADS=8 tile-place tile-stitch tile-abstract
 step tile_flow_check make flow-check-tile
 step flow_check_bad  make flow-check-bad
-step top_pdn         make THREADS=8 top-pdn
-step floorplan_check make check-floorplan
+step top_pdn         make THREADS=8 TOP_PLACE_VIEWS=build/tile/rfe_tile top-pdn
+step floorplan_check make TOP_PLACE_VIEWS=build/tile/rfe_tile check-floorplan
 step tile_early signoff_step "$OUT/tile_early.signoff" signoff/rfe_tile.toml \
   --early build/tile/6_stitch.odb --out "$OUT/signoff_tile_early"
 step top_early  signoff_step "$OUT/top_early.signoff" signoff/rfe_top.toml \

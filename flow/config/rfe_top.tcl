@@ -14,12 +14,15 @@ set dont_use             {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set clock_gate_cell      ICGx1_ASAP7_75t_L
 set clock_gate_min_flops 4
 set blackboxes           {rfe_tile}
+# Slew limit of the top's own repairs, read by its SDC (rfe_top.sdc)
+set flow_max_transition_ps 280
 set macros               {fakeram_256x128 fakeram7_256x32}
 
-set blocks {
-  {name rfe_tile lef build/tile/rfe_tile.lef lib_SS build/tile/rfe_tile_SS.lib
-   lib_TT build/tile/rfe_tile_TT.lib lib_FF build/tile/rfe_tile_FF.lib}
-}
+# The tile's views by their stem: the routed tile's unless RFE_TILE_VIEWS
+# names another (the Makefile's TOP_PLACE_VIEWS).
+set tile_views [expr {[info exists ::env(RFE_TILE_VIEWS)] ? $::env(RFE_TILE_VIEWS) : "build/tile/9_final"}]
+set blocks [list [list name rfe_tile lef $tile_views.lef \
+  lib_SS ${tile_views}_SS.lib lib_TT ${tile_views}_TT.lib lib_FF ${tile_views}_FF.lib]]
 
 # ----------------------------------------------------------------------
 # Scan

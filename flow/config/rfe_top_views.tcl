@@ -2,15 +2,11 @@
 # rfe_top_views.tcl  Top settings with the tile views of a later stage
 # ======================================================================
 
-# The top is placed against the placed tile's views, and its clock tree
-# and routing are built against the routed tile's. RFE_TILE_VIEWS names
-# their stem. Both have the same outline and pins, since the tile's pins
-# are fixed at its floorplan.
+# The top's settings from its clock tree on. RFE_TILE_VIEWS names the
+# stem of the tile's views (rfe_top.tcl), the routed tile's in the full
+# flow. A trial may name the placed tile's, which have the same outline
+# and pins, since the tile's pins are fixed at its floorplan.
 source flow/config/rfe_top.tcl
-
-set tile_views $::env(RFE_TILE_VIEWS)
-set blocks [list [list name rfe_tile lef $tile_views.lef \
-  lib_SS ${tile_views}_SS.lib lib_TT ${tile_views}_TT.lib lib_FF ${tile_views}_FF.lib]]
 
 # ----------------------------------------------------------------------
 # Clock tree
@@ -49,6 +45,10 @@ set ct_cone_depth        6
 # 29 ps of hold still missing at the SRAMs' write data (trial of
 # top_clock_balance.tcl with the stage's repair).
 set clock_hold_buffer_percent 60
+
+# Hold margin of the reset ports' repair in shift (top_clock_balance.tcl),
+# which no later stage repairs
+set reset_hold_margin 30
 
 # Clock gates at ICGx4 (run C4)
 set clock_gate_size      x4
