@@ -297,6 +297,7 @@ module rfe_tile_tb;
   logic        stalls = 1'b0;
   logic        feed_gaps = 1'b0;
   logic        pressure = 1'b0;
+  logic        late_halo = 1'b0;
   logic [31:0] seed = 32'd1;
 
   // ----------------------------------------------------------------------
@@ -350,7 +351,7 @@ module rfe_tile_tb;
     .rst_n         (core_rst_n),
     .stripe_cols   (case_cols),
     .stalls        (stalls),
-    .pauses        (pressure),
+    .pauses        (pressure || late_halo),
     .seed          (seed),
     .rd_data       (halo_rd_data),
     .rd_valid      (halo_rd_valid),
@@ -508,6 +509,8 @@ module rfe_tile_tb;
   // Port rules
   // ----------------------------------------------------------------------
   logic   restart_seen = 1'b0;
+  int     restart_count = 0;
+  int     restart_epoch = 0;
   int     quiet_cycles = 0;
   int     held_block = 0;
   int     blk_index_1 = 0;
@@ -525,6 +528,12 @@ module rfe_tile_tb;
 
     // halo_rd_restart is a one-cycle pulse while halo_rd_ready is low
     restart_seen <= (halo_rd_restart === 1'b1);
+    if (core_in_reset || !core_reset_acted || restart_epoch != epoch) begin
+      restart_epoch <= epoch;
+      restart_count <= 0;
+    end else if (halo_rd_restart === 1'b1) begin
+      restart_count <= restart_count + 1;
+    end
     if (core_reset_acted && halo_rd_restart === 1'b1 && halo_rd_ready !== 1'b0) begin
       fail("halo_rd_restart pulsed while halo_rd_ready is high");
     end
@@ -760,6 +769,9 @@ module rfe_tile_tb;
       fail($sformatf("tile_%s: %0d rows in, %0d pix_out_last, %0d halo_wr_last, expected %0d",
                      case_name, blk_last_count, pix_last_count, halo_last_count, row_count));
     end
+    if (restart_count != row_count) begin
+      fail($sformatf("tile_%s: %0d halo_rd_restart pulses for %0d rows", case_name, restart_count, row_count));
+    end
     if (halo_words_written != halo_words_read) begin
       fail($sformatf("tile_%s: %0d halo words read and %0d written", case_name,
                      halo_words_read, halo_words_written));
@@ -851,6 +863,13 @@ module rfe_tile_tb;
   task automatic test_stalls();
     stalls = 1'b1;
     run_case("stalls");
+
+    // Late halo words at row ends, with every other port ready
+    stalls    = 1'b0;
+    late_halo = 1'b1;
+    run_case("small");
+    run_case("holds");
+    run_case("tags");
   endtask
 
   // Row tags count from 0 after the power-on reset, so tile_tags runs first
