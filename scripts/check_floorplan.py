@@ -43,27 +43,30 @@ def expect(condition, message):
 # Settings
 # ----------------------------------------------------------------------
 def tcl_words(text):
-    """Splits a Tcl list into words, keeping braced groups whole."""
+    """Splits a Tcl list into words, keeping braced groups and commands whole."""
     words = []
     index = 0
     while index < len(text):
         if text[index].isspace():
             index += 1
             continue
-        if text[index] == "{":
+        if text[index] in "{[":
+            opening = text[index]
+            closing = "}" if opening == "{" else "]"
             depth = 0
             start = index
             while index < len(text):
-                if text[index] == "{":
+                if text[index] == opening:
                     depth += 1
-                elif text[index] == "}":
+                elif text[index] == closing:
                     depth -= 1
                     if depth == 0:
                         break
                 index += 1
             if depth != 0:
-                raise ValueError(f"unbalanced braces in {text[start:start + 40]!r}")
-            words.append(text[start + 1:index])
+                raise ValueError(f"unbalanced {opening} in {text[start:start + 40]!r}")
+            # A command is kept with its brackets, since it is not evaluated here
+            words.append(text[start + 1:index] if opening == "{" else text[start:index + 1])
             index += 1
             continue
         start = index
@@ -86,7 +89,7 @@ def read_settings(path):
         if not match:
             raise ValueError(f"{path}:{number}: unparsed line: {line}")
         name, value = match.groups()
-        while value.count("{") > value.count("}"):
+        while value.count("{") > value.count("}") or value.count("[") > value.count("]"):
             if number >= len(lines):
                 raise ValueError(f"{path}: unterminated value of {name}")
             value += "\n" + lines[number]
