@@ -248,7 +248,7 @@ puts "Placed $south_count pins on the south edge and $north_count on the north e
 # P7), that fanout reaches every stage, and the logic between them was
 # placed inside the fence, where 70 cells then found no legal site (run
 # P9). The last stage's logic therefore lies halfway down the spine, and
-# the ready path misses its budget (runs P12 and S5). Four fences of the
+# the ready path misses its budget (runs P12 and S5). Five fences of the
 # whole last stage (the ready fan-out, 5,160 cells) failed in legalisation,
 # since the global placer places a group apart from the other cells and
 # only within its region's bounding box (record top_stream_fence.rst).

@@ -15,7 +15,7 @@ ideal clocks, on placement parasitics, up to run P6. Runs B1 and B2 are
 timed with propagated clocks on global-route parasitics, the clock tree
 runs (B3, C2 to C10) on placement parasitics before repair unless their
 record says otherwise, and the routed and sign-off runs (B5, B7 to B11,
-R4, E3) on extracted parasitics, at the worst mode and corner for the
+R4 to R6, E3 to E5) on extracted parasitics, at the worst mode and corner for the
 sign-off runs. The DRC column gives the router's violations, or for a
 sign-off run the deck's findings that the sign-off judges. Cell area
 counts standard cells without taps and end caps.
@@ -84,6 +84,19 @@ C17  top    clock tree         -556.9    -838411.4  19.4       not run   not    
 R5   top    detailed route     -490.7    n/a        -8.7       0         0        n/a         `top_route_second.rst`_
 E4   top    ECO                -490.7    -602062.8  5.0        n/a       n/a      n/a         `top_route_second.rst`_
 S5   top    sign-off           -485.3    n/a        -102.1     0         0        9223.0      `top_route_second.rst`_
+B12  tile   sign-off           16.9      0.0        1.9        0         0        7863.6      `top_route_third.rst`_
+G1   top    placement trial    failed    failed     failed     not run   not      failed      `top_stream_fence.rst`_
+G2   top    placement trial    failed    failed     failed     not run   not      failed      `top_stream_fence.rst`_
+G3   top    placement trial    failed    failed     failed     not run   not      failed      `top_stream_fence.rst`_
+G4   top    placement trial    failed    failed     failed     not run   not      failed      `top_stream_fence.rst`_
+G5   top    placement trial    failed    failed     failed     not run   not      failed      `top_stream_fence.rst`_
+P13  top    placement          -371.2    -629361.8  11.5       not run   not      7793.6      `top_route_third.rst`_
+C18  top    clock tree         -510.2    -668597.8  14.2       not run   not      n/a         `top_route_third.rst`_
+R6   top    detailed route     -421.1    -626031.7  11.2       0         0        n/a         `top_route_third.rst`_
+E5   top    ECO                -411.0    -570261.8  11.2       n/a       n/a      n/a         `top_route_third.rst`_
+S6   top    sign-off           -424.5    n/a        2.1        0         0        9547.7      `top_route_third.rst`_
+V9   tile   bench              n/a       n/a        n/a        n/a       n/a      n/a         `tile_mutant_tests.rst`_
+V10  tile   mutants            n/a       n/a        n/a        n/a       n/a      n/a         `tile_mutant_tests.rst`_
 ===  =====  =================  ========  =========  =========  ========  =======  ==========  ============================
 
 2. Cell counts
@@ -147,6 +160,9 @@ the top, which have an asynchronous reset and no scan twin.
 .. _tile_signoff_third.rst: tile_signoff_third.rst
 .. _top_clock_balanced.rst: top_clock_balanced.rst
 .. _top_route_second.rst: top_route_second.rst
+.. _top_stream_fence.rst: top_stream_fence.rst
+.. _top_route_third.rst: top_route_third.rst
+.. _tile_mutant_tests.rst: tile_mutant_tests.rst
 
 4. Early sign-off
 =================

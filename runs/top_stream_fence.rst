@@ -1,9 +1,9 @@
 .. ======================================================================
-.. top_stream_fence.rst  Trials F1 to F5, a fence for the streams' last stage
+.. top_stream_fence.rst  Trials G1 to G5, a fence for the streams' last stage
 .. ======================================================================
 
 #################################################################
-Trials F1 to F5: a fence for the output streams' last skid stage
+Trials G1 to G5: a fence for the output streams' last skid stage
 #################################################################
 
 1. Input
@@ -44,19 +44,19 @@ TOP_PLACE_VIEWS=build/tile/rfe_tile top-place``, the placed tile's views.
 =====  ==================================================  ===================================================
 Trial  Fence of the 5,160 cells                            Result
 =====  ==================================================  ===================================================
-F1     exclusive, the spine's centre (40.9 um) from 45 um  236 cells without a legal site (DPL-0036), most of
+G1     exclusive, the spine's centre (40.9 um) from 45 um  236 cells without a legal site (DPL-0036), among
        below the north band, 44% full                      them registers of the stage before (``in_data``)
                                                            that the global placer had pulled inside
-F2     exclusive, the band over the spine and both macro   repair reached +0.029 ps before legalisation;
+G2     exclusive, the band over the spine and both macro   repair reached +0.029 ps before legalisation;
        columns, and a box 10 um down the spine's centre    DPL-0017 on a member: the global placer used the
                                                            region's bounding box (2,734 um2), and placed
                                                            members in its corners outside the region
-F3     exclusive, one rectangle over the spine and both    repair reached +0.195 ps; DPL-0017 on a member,
+G3     exclusive, one rectangle over the spine and both    repair reached +0.195 ps; DPL-0017 on a member,
        macro columns from 6 um below the band, 52% full    since the macro columns have no rows
-F4     inclusive, the spine's centre from 40 um below      repair reached +0.208 ps; 276 cells without a legal
+G4     inclusive, the spine's centre from 40 um below      repair reached +0.208 ps; 276 cells without a legal
        the band, 48% full                                  site (stage-before registers, ``wire`` and
                                                            ``load_slew`` repeaters)
-F5     inclusive, the whole north band (246 by 25 um),     repair reached +0.390 ps; 1,679 cells without a
+G5     inclusive, the whole north band (246 by 25 um),     repair reached +0.390 ps; 1,679 cells without a
        25% full                                            legal site, most of them output port buffers
 =====  ==================================================  ===================================================
 
@@ -71,7 +71,7 @@ its own, within the bounding box of the region, and the other cells
 without regard to it, so the two overlap where they meet. The legaliser
 then finds no site within its reach of 500 sites and 100 rows (about
 27 um) for the cells that lie over the group. An exclusive region does
-not keep the other cells out in the global placer either (F1).
+not keep the other cells out in the global placer either (G1).
 
 4. Decision
 ===========
