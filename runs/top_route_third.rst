@@ -120,7 +120,11 @@ was ended by the kernel for lack of memory after the placement check.
   all on the ready paths (section 4); hold is met in both modes at every
   corner, and the reset synchronizers read +98.6 ps in shift.
 - clocks: clock slew 117.1 ps at TT at ``u_ring_reset.stage[0]``, 21 of
-  12,468 clock pins over 60 ps; port skew passes.
+  12,468 clock pins over 60 ps; port skew passes. The tree builder put
+  the ring reset synchronizer's two flops, at y = 11 um by the reset
+  port, on a leaf of ring_clk's single band whose buffer stands at
+  y = 134 um, with other sinks up to y = 152 um (read from the routed
+  database). The core reset synchronizer has a leaf of its own beside it.
 - electrical: 10 pins over 320 ps, worst ``place20344/A`` at 0.459 ns at
   SS.
 - lvs and macros passed every item but failed on their pending rows,
@@ -154,5 +158,7 @@ Script                        Result
 ``make ir-sum``               tile 0.342% and top 1.992%, sum 2.334% (limit 2.4%)
 ============================  ==============================================================
 
-Not run in this pass: the scan shift simulations and the GDS cover checks
-on the new databases.
+The scan shift simulations pass through the tile's 9 chains (2,174
+cycles) and the top's 84 (2,206 cycles) on the final netlists (``make
+scan-sim-tile scan-sim-top``), and every wire and via shape of both
+databases is covered by its GDS (``make gds-cover-tile gds-cover-top``).
