@@ -121,9 +121,8 @@ each run.
   exactly 640 bits the link itself needs 20.04 cycles a received block
   (specification, section 6.2).
 - CI takes about 28 minutes on a fresh checkout (`bash .ci/run` on a
-  clone of `cc06f67`: 12 of 13 steps passed and the floorplan check
-  failed on the new settings; with `3d5b5f3` that step and its bad inputs
-  pass on the same clone).
+  clone of `5e79017`: 13 of 13 steps passed). On `cc06f67` the floorplan
+  check had failed on the new top settings, which `3d5b5f3` mended.
 
 ## Layout of the repository
 
