@@ -10,8 +10,9 @@ Runs V9 and V10: survivors of tile mutants
 =======
 
 The tile's mutant check of run B11 passed its bars with eight survivors.
-Each survivor was applied by hand to a copy of the RTL outside the
-repository and run against the tile testbench, and the testbench was then
+Survivors 7, 16, 23, 32, 90, 95 and 109 were applied by hand to a copy
+of the RTL outside the repository and run against the tile testbench;
+survivor 106 was worked out from the RTL and run V10. The testbench was then
 extended where a port behaviour was found to test. The two sign-off runs
 made on the result are listed below.
 

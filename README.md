@@ -112,9 +112,10 @@ each run.
   SS on the ready paths and on tile 3's parser to the splitter's buffer
   (-318.6 ps across the tile's edge); hold +13.1 ps (SS) and +1.9 ps (FF).
 - The top's six mutant survivors of run S6 have no better test yet.
-  The tile's eight were each applied by hand and analysed (runs V9 and
-  V10): four cannot change a port in a reachable state and four move a
-  port event within the specification's bounds.
+  The tile's eight were analysed, seven of them applied by hand to an
+  RTL copy (runs V9 and V10). By reasoning and probes, not proof, four
+  cannot change a port in a reachable state and four move a port event
+  within the specification's bounds.
 - Both levels are far above their planned cell counts, under the locked
   ceilings.
 - The top workload is run at 600 bits a block on 32-block stripes. At
