@@ -25,7 +25,7 @@ $(T)/6_stitch.stamp: $(T)/5_place.odb flow/stitch.tcl flow/stitch_chains.py $(CO
 $(T)/6_stitch.odb: $(T)/6_stitch.stamp
 	$(call run_logged,openroad,$(TILE_ENV) RFE_IN=$(T)/5_place.odb RFE_OUT=$@ $(STAGE_TIME) $(OPENROAD) flow/stitch.tcl)
 
-$(T)/7_cts.stamp: $(T)/6_stitch.odb flow/cts.tcl $(COMMON) $(TILE_SETTINGS) constraints/rfe_tile.sdc FORCE
+$(T)/7_cts.stamp: $(T)/6_stitch.odb flow/cts.tcl flow/tile_clock_balance.tcl $(COMMON) $(TILE_SETTINGS) constraints/rfe_tile.sdc FORCE
 	$(content_stamp)
 $(T)/7_cts.odb: $(T)/7_cts.stamp
 	$(call run_logged,openroad,$(TILE_ENV) RFE_IN=$(T)/6_stitch.odb RFE_OUT=$@ $(STAGE_TIME) $(OPENROAD) flow/cts.tcl)
