@@ -107,7 +107,7 @@ if {[info exists merge_gate_clones] && $merge_gate_clones} {
 
 # A level's settings may name a script that prepares its clock nets for
 # the tree builder (cts_before_tree) and one that finishes them after it
-# (cts_after_tree). The tile names neither.
+# (cts_after_tree). The tile names only the latter.
 if {[info exists cts_before_tree]} {
   source $cts_before_tree
 }

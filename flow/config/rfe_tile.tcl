@@ -58,3 +58,16 @@ set supply_pin_layer     M6
 set place_density        0.62
 set slack_target         -50
 set place_repair_timing  0
+
+# ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+# The window keeps every register within 60 ps at SS on placement
+# parasitics, which leaves 20 ps of the specification's 80 ps skew limit
+# for extraction.
+set cts_after_tree          flow/tile_clock_balance.tcl
+set clock_pad_cell          BUFx2_ASAP7_75t_L
+set clock_pad_step_ps       23.0
+set clock_pad_passes        5
+set clock_balance_window_ps 30.0
+set clock_balance_reach_um  25.0
