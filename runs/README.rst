@@ -97,6 +97,7 @@ E5   top    ECO                -411.0    -570261.8  11.2       n/a       n/a    
 S6   top    sign-off           -424.5    n/a        2.1        0         0        9547.7      `top_route_third.rst`_
 V9   tile   bench              n/a       n/a        n/a        n/a       n/a      n/a         `tile_mutant_tests.rst`_
 V10  tile   mutants            n/a       n/a        n/a        n/a       n/a      n/a         `tile_mutant_tests.rst`_
+B13  tile   sign-off           16.2      0.0        3.1        0         0        7854.7      `tile_clock_balance.rst`_
 ===  =====  =================  ========  =========  =========  ========  =======  ==========  ============================
 
 2. Cell counts
@@ -163,6 +164,7 @@ the top, which have an asynchronous reset and no scan twin.
 .. _top_stream_fence.rst: top_stream_fence.rst
 .. _top_route_third.rst: top_route_third.rst
 .. _tile_mutant_tests.rst: tile_mutant_tests.rst
+.. _tile_clock_balance.rst: tile_clock_balance.rst
 
 4. Early sign-off
 =================
