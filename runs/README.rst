@@ -108,6 +108,7 @@ C21  top    clock tree         -12.5     -20.7      13.5       not run   not    
 R7   top    detailed route     -11.9     -182.8     5.5        0         0        n/a         `top_route_fourth.rst`_
 E6   top    ECO                -0.1      -0.1       5.5        n/a       n/a      n/a         `top_route_fourth.rst`_
 S7   top    sign-off           -6.4      n/a        n/a        0         0        9993.0      `top_route_fourth.rst`_
+B13  tile   sign-off           16.2      0.0        3.1        0         0        7854.7      `tile_clock_balance.rst`_
 ===  =====  =================  ========  =========  =========  ========  =======  ==========  ============================
 
 2. Cell counts
@@ -176,6 +177,7 @@ the top, which have an asynchronous reset and no scan twin.
 .. _tile_mutant_tests.rst: tile_mutant_tests.rst
 .. _top_mutant_tests.rst: top_mutant_tests.rst
 .. _top_route_fourth.rst: top_route_fourth.rst
+.. _tile_clock_balance.rst: tile_clock_balance.rst
 
 4. Early sign-off
 =================
