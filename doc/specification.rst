@@ -424,7 +424,8 @@ The top's units are listed below.
 Unit                     Module                       Function
 =======================  ===========================  ===========================================================
 Stream splitter          ``rfe_stream_splitter``      two-entry input slice with registered ready, routing by
-                                                      TDEST a cycle later, a buffer and 64-bit beats per tile
+                                                      TDEST a cycle later, a one-beat buffer per tile, a parking
+                                                      entry that the tiles share, and 64-bit beats per tile
 Block link slices (8)    ``rfe_link_slice``           skid stage with registered ready beside each tile
 Halo controllers (8)     ``rfe_halo_controller``      column counters, read prefetch, write, arbitration
 Halo memory (8)          ``rfe_halo_ram``             ``fakeram_256x128`` and ``fakeram7_256x32``, 160-bit words
@@ -442,8 +443,10 @@ The DMA sends in rounds: block ``j`` of every stripe before block ``j + 1`` of
 any. Within a round the tiles take turns, one link beat each, so a tile
 receives about one beat in eight cycles and drains it in four. Each link beat
 carries ``s_axis_tdest``, the tile number. A beat waits on the link until its
-tile's buffer accepts it, so a tile that stops accepting stops the link for
-all eight. At full rate the eight tiles take eight blocks per 20 cycles,
+tile's buffer accepts it. A beat whose tile's buffer is still draining moves
+to a parking entry that the tiles share, and the link then goes on while the
+next beats' buffers are empty. A tile that stops accepting therefore stops the
+link for all eight within two beats. At full rate the eight tiles take eight blocks per 20 cycles,
 which the link carries while blocks average at most 640 bits after padding.
 
 ``s_axis_tkeep`` marks valid bytes. Only the last beat of a block row (TLAST)
@@ -482,7 +485,9 @@ empty, and the tile reports ``tile_idle``. It opens when the state leaves
 Stopped, and at the first clock edge of a core reset. Every valid and ready
 signal on the tile side is masked with the registered gate state, so no
 transfer completes with a stopped tile. The splitter buffer, block link
-slice, halo controller and output stream of a tile are clocked by its gate. The slice adds one cycle
+slice, halo controller and output stream of a tile are clocked by its gate;
+the parking entry, on ``core_clk``, counts as the buffer of the tile whose
+beat it holds. The slice adds one cycle
 between the splitter's buffer and the tile's ``blk_in`` port, and keeps
 ``blk_in_ready`` off the wire down the spine.
 

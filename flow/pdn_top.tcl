@@ -47,11 +47,14 @@ add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.34 0.08}
 # Halo macros
 # ----------------------------------------------------------------------
 # The macros' supply pins are M4 bars across their whole width, reached
-# by M5 and M6 straps over the macro.
+# by M5 and M6 straps over the macro. The macros' own drop stood over the
+# cells' beside them (14.4 mV at tile 3's high macro against 3.5 mV at
+# its neighbours, run S7), so their M6 straps are twice as dense as the
+# core's.
 define_pdn_grid -name rams -voltage_domains CORE -macro -cells $macros \
   -halo [list $block_halo $block_halo $block_halo $block_halo]
 add_pdn_stripe -grid rams -layer M5 -width 0.12  -spacing 0.072 -pitch 2.16 -offset 1.08
-add_pdn_stripe -grid rams -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4
+add_pdn_stripe -grid rams -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7
 add_pdn_connect -grid rams -layers {M4 M5}
 add_pdn_connect -grid rams -layers {M5 M6}
 add_pdn_connect -grid rams -layers {M6 M7} -cut_pitch {0.34 0.08}

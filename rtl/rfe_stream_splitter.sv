@@ -267,10 +267,25 @@ module rfe_stream_splitter
   // ----------------------------------------------------------------------
   // Tile buffers
   // ----------------------------------------------------------------------
-  // Two link beats for each tile, on the tile's gated clock. The first
-  // shifts one 64-bit word out for each word the tile takes.
-  logic [1:0] push_last_word;
-  logic       push_row_end;
+  // One link beat for each tile, on the tile's gated clock, shifting one
+  // 64-bit word out for each word the tile's block link slice takes, and
+  // one parking entry on core_clk that all tiles share. A routed beat goes
+  // to its tile's buffer when that is free, and else to the parking entry,
+  // which passes it on once the buffer frees. With the parking entry full,
+  // a beat is routed only to an empty buffer of another tile. can_push
+  // therefore comes from registers alone, and the slices' ready reaches
+  // only the buffers, the parking entry's flag and its exit.
+  logic [1:0]   push_last_word;
+  logic         push_row_end;
+  logic [255:0] park_words;
+  logic [1:0]   park_left;
+  logic         park_row_end;
+  logic [2:0]   park_tile;
+  logic         park_valid;
+  logic         park_load;
+  logic         park_leave;
+  logic [TILES-1:0] to_park;
+  logic [TILES-1:0] from_park;
 
   assign push_last_word = keep_bad ? 2'd3 : last_word;
   assign push_row_end   = head.last;
@@ -281,25 +296,25 @@ module rfe_stream_splitter
     logic [1:0]   out_left;
     logic         out_row_end;
     logic         out_valid;
-    logic [255:0] wait_words;
-    logic [1:0]   wait_left;
-    logic         wait_row_end;
-    logic         wait_valid;
     logic         take;
     logic         out_done;
     logic         out_free;
 
-    assign can_push[t] = !wait_valid && tile_open[t];
+    // A full parking entry still lets a beat through to an empty buffer
+    // of another tile, which cannot overtake a parked beat.
+    assign can_push[t] = (!park_valid || ((park_tile != 3'(t)) && !out_valid)) && tile_open[t];
 
-    assign take     = out_valid && blk_ready[t];
-    assign out_done = take && (out_left == 2'd0);
-    assign out_free = !out_valid || out_done;
+    assign take      = out_valid && blk_ready[t];
+    assign out_done  = take && (out_left == 2'd0);
+    assign out_free  = !out_valid || out_done;
+    assign from_park[t] = out_free && park_valid && (park_tile == 3'(t));
+    assign to_park[t]   = push[t] && !out_free;
 
     always_ff @(posedge tile_clk[t]) begin
-      if (out_free && wait_valid) begin
-        out_words   <= wait_words;
-        out_left    <= wait_left;
-        out_row_end <= wait_row_end;
+      if (from_park[t]) begin
+        out_words   <= park_words;
+        out_left    <= park_left;
+        out_row_end <= park_row_end;
       end else if (out_free && push[t]) begin
         out_words   <= head.data;
         out_left    <= push_last_word;
@@ -308,32 +323,45 @@ module rfe_stream_splitter
         out_words <= {out_words[63:0], out_words[255:64]};
         out_left  <= out_left - 2'd1;
       end
-      if (push[t] && !out_free) begin
-        wait_words   <= head.data;
-        wait_left    <= push_last_word;
-        wait_row_end <= push_row_end;
-      end
     end
 
     always_ff @(posedge tile_clk[t]) begin
       if (!rst_n) begin
-        out_valid  <= 1'b0;
-        wait_valid <= 1'b0;
-      end else begin
-        if (out_free) begin
-          out_valid  <= wait_valid || push[t];
-          wait_valid <= 1'b0;
-        end else if (push[t]) begin
-          wait_valid <= 1'b1;
-        end
+        out_valid <= 1'b0;
+      end else if (out_free) begin
+        out_valid <= from_park[t] || push[t];
       end
     end
 
     assign blk_data[64*t +: 64] = out_words[63:0];
     assign blk_valid[t]         = out_valid;
     assign blk_last[t]          = out_row_end && (out_left == 2'd0);
-    assign buffer_busy[t]       = out_valid || wait_valid;
+    assign buffer_busy[t]       = out_valid || (park_valid && (park_tile == 3'(t)));
 
+  end
+
+  // The parking entry is filled only while empty, by a beat whose buffer
+  // is still shifting, and left when that buffer frees.
+  assign park_load  = |to_park;
+  assign park_leave = |from_park;
+
+  always_ff @(posedge core_clk) begin
+    if (!park_valid) begin
+      park_words   <= head.data;
+      park_left    <= push_last_word;
+      park_row_end <= push_row_end;
+      park_tile    <= head.dest;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      park_valid <= 1'b0;
+    end else if (park_valid) begin
+      park_valid <= !park_leave;
+    end else begin
+      park_valid <= park_load;
+    end
   end
 
 endmodule

@@ -14,8 +14,11 @@ set dont_use             {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set clock_gate_cell      ICGx1_ASAP7_75t_L
 set clock_gate_min_flops 4
 set blackboxes           {rfe_tile}
-# Slew limit of the top's own repairs, read by its SDC (rfe_top.sdc)
-set flow_max_transition_ps 280
+# Slew limit of the top's own repairs, read by its SDC (rfe_top.sdc).
+# At 280 ps, ten long nets that the repairs passed on their estimates
+# reached 372 to 425 ps on extracted parasitics (run S7), about 1.5 times
+# the estimate: 220 ps leaves that ratio under the Liberty's 320 ps.
+set flow_max_transition_ps 220
 set macros               {fakeram_256x128 fakeram7_256x32}
 
 # The tile's views by their stem: the routed tile's unless RFE_TILE_VIEWS

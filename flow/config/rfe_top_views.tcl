@@ -52,8 +52,10 @@ set reset_hold_margin 30
 
 # Registers further than this (um, Manhattan) from their leaf's buffer
 # get a buffer of their own (top_clock_balance.tcl). The ring reset
-# synchronizer's flops sat 123 um from theirs (run S6).
-set clock_leaf_reach     80.0
+# synchronizer's flops sat 123 um from theirs (run S6). At 80 um, the leaf
+# of tile 6's gate copy that also clocks its halo macro reached 64.2 ps of
+# slew at TT at registers 50 um from its buffer (run S7).
+set clock_leaf_reach     45.0
 
 # Clock gates at ICGx4 (run C4)
 set clock_gate_size      x4
