@@ -109,6 +109,12 @@ R7   top    detailed route     -11.9     -182.8     5.5        0         0      
 E6   top    ECO                -0.1      -0.1       5.5        n/a       n/a      n/a         `top_route_fourth.rst`_
 S7   top    sign-off           -6.4      n/a        n/a        0         0        9993.0      `top_route_fourth.rst`_
 B13  tile   sign-off           16.2      0.0        3.1        0         0        7854.7      `tile_clock_balance.rst`_
+V13  top    function checks    n/a       n/a        n/a        n/a       n/a      n/a         `top_route_fifth.rst`_
+P17  top    placement          48.2      0.0        11.0       not run   not      8031.8      `top_route_fifth.rst`_
+C22  top    clock tree         -40.9     -186.2     -1.9       not run   not      n/a         `top_route_fifth.rst`_
+R8   top    detailed route     -52.6     -177.1     7.6        0         0        n/a         `top_route_fifth.rst`_
+E7   top    ECO                -30.9     -30.9      7.6        n/a       n/a      n/a         `top_route_fifth.rst`_
+S8   top    sign-off           -33.6     n/a        -0.8       0         0        9720.6      `top_route_fifth.rst`_
 ===  =====  =================  ========  =========  =========  ========  =======  ==========  ============================
 
 2. Cell counts
@@ -178,6 +184,7 @@ the top, which have an asynchronous reset and no scan twin.
 .. _top_mutant_tests.rst: top_mutant_tests.rst
 .. _top_route_fourth.rst: top_route_fourth.rst
 .. _tile_clock_balance.rst: tile_clock_balance.rst
+.. _top_route_fifth.rst: top_route_fifth.rst
 
 4. Early sign-off
 =================

@@ -16,53 +16,53 @@ registers coloured by unit, parser blue, decoders orange, store green,
 window network red, lanes purple, ring node cyan, pins on the east edge.
 
 The design is **not signed off** as a whole. The tile is: its whole
-sign-off run ends in SIGNOFF PASS (run B11, reproduced exactly from an
-empty build folder as run B12). The top is routed and streamed to GDS
-from make on its own clock distribution, against run B12's tile views
-(runs P16, C21, R7, E6). Its whole sign-off run (S7) misses setup by
-6.4 ps at three ready-path endpoints, clock slew by 4.2 ps at 13 pins
-and the slew limit at 10 pins, and exceeds the cell ceiling by 559
-cells, as listed below. Hold is met in both modes at every corner. The
-top's figures come from runs P16 to S7 and the scripts on them, made on
-commit `cda56aa`; the crossings check alone was run again with the
-scan-input entry that the next commit adds to the configuration. The tile's come from run B12
-on `b6e804b`, and rows that name earlier runs from earlier commits.
-runs/ records each run.
+sign-off run ends in SIGNOFF PASS (run B13, with the clock balance step;
+runs B11 and B12 before it). The top is routed and streamed to GDS from
+make on its own clock distribution, against run B13's tile views (runs
+P17, C22, R8, E7). Its whole sign-off run (S8) misses setup by 33.6 ps at
+one input-port endpoint, hold by 0.8 ps at FF at one input-port endpoint,
+and clock slew by 36.2 ps at one pin, as listed below. The top's figures
+come from runs P17 to S8 and the scripts on them, made on commit
+`4fc0b4b`; the IR figure and the levels check were run again after S8
+with run B13's own sign-off output in place (record
+`top_route_fifth.rst`, section 5). The tile's figures come from run B13
+where its row names it, and from run B12 on `b6e804b` elsewhere; rows
+that name earlier runs come from earlier commits. runs/ records each run.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Tile throughput | at most 20 cycles a block | 17.45 | B12 sign-off, bench |
-| Top throughput, eight tiles | at most 20 cycles a block | 19.25 (600-bit blocks) | S7, bench |
+| Top throughput, eight tiles | at most 20 cycles a block | 19.42 (600-bit blocks) | S8, bench |
 | Latency, last beat to first pixel | at most 24 cycles | 22 | B12 sign-off, bench |
 | Tile timing, extracted, both modes, SS/TT/FF | setup and hold met | setup +16.9 ps, hold +1.9 ps | B12 |
-| Tile sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 28 checks | B12 |
+| Tile sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 28 checks, setup +16.2 ps, hold +3.1 ps | B13 |
 | Tile routing, DRC, LVS, RTL and netlist equivalence | clean | pass | B12 |
 | Tile static IR drop | at most 0.4% | 0.342% | B12 |
 | Tile power, workload at TT | | 19.18 mW (sign-off), 21.23 mW (`make power-tile`) | B12 |
 | Standby, enabled idle tile | at most 12% of full-load cell power | 3.63% (0.771 of 21.225 mW) | B12, `make power-tile` |
-| Skew within a tile | at most 80 ps | **162.2 ps** at SS (core_clk); 47.5 ps in trial run B13, not merged | B12, `make tile-skew` |
+| Skew within a tile | at most 80 ps | 47.5 ps at SS, 43.7 ps at FF (core_clk; 162.2 ps in B12) | B13, `make tile-skew` |
 | Port registers' skew, tile | signoff's bound (50 ps) | 27.8 ps | B12 |
-| Top routed | routed, GDS | 0 router violations, no global-route overflow, GDS written by `make top-final` | R7 |
-| Top timing, sign-off, func | setup and hold met | **setup -6.4 ps** (SS; 3 of 29,663 endpoints, `m_axis_tready` to the last stages' gates; -424.5 ps in S6), hold met at every corner | S7 |
-| Top timing, sign-off, shift | setup and hold met | met | S7 |
-| Top clock slew at TT | at most 60 ps | **64.2 ps** at 13 clock pins of one leaf (117.1 ps in S6) | S7 |
-| Top slew | at most 320 ps | **10 pins over**, worst 425 ps | S7 |
-| Top LVS, DRC, equivalence, IR drop | clean, IR drop at most 2.0% | LVS and DRC pass (DRC on 355 windows); equivalence passes; **IR drop 2.056%** on VSS (1.992% in S6) | S7 |
-| Skew, top registers | | 54.5 ps (core_clk), 11.8 ps (ring_clk) at SS | R7, `make top-skew` |
-| Skew across levels | at most 100 ps | **175.8 ps** (core_clk, SS; the tile's own 166.6 ps inside it), ring_clk 42.0 ps | R7, `make top-skew` |
-| Flat timing, both netlists and SPEFs | setup and hold met | **setup -20.5 ps** (SS), hold +8.0 ps (SS), +1.9 ps (FF) | R7, `make flat-timing` |
+| Top routed | routed, GDS | 0 router violations, no global-route overflow, GDS written by `make top-final` | R8 |
+| Top timing, sign-off, func | setup and hold met | **setup -33.6 ps** (SS; 1 of 26,040 endpoints, `s_axis_tdata[58]` to the splitter's input slice), **hold -0.8 ps** (FF; 1 endpoint, `s_axis_tdata[255]`) | S8 |
+| Top timing, sign-off, shift | setup and hold met | setup met; **hold -0.8 ps** at FF at the same input endpoint | S8 |
+| Top clock slew at TT | at most 60 ps | **96.2 ps** at 1 clock pin, on an unbuffered gate-copy leaf (64.2 ps at 13 pins in S7) | S8 |
+| Top slew | at most 320 ps | no pin over (10 in S7) | S8 |
+| Top LVS, DRC, equivalence, IR drop | clean, IR drop at most 2.0% | LVS and DRC pass; equivalence passes; IR drop 1.828% on VSS, 1.790% on VDD, with the tiles' power (2.056% in S7) | S8, rerun of power and ir |
+| Skew, top registers | | 85.2 ps (core_clk), 53.3 ps (ring_clk) at SS | S8, `make top-skew` |
+| Skew across levels | at most 100 ps | 97.8 ps (core_clk, SS), 64.2 ps (FF); ring_clk 66.2 ps (SS) | S8, B13, `make top-skew` |
+| Flat timing, both netlists and SPEFs | setup and hold met | **setup -50.6 ps** (SS; across the tile's edge +1.7 ps), hold +7.6 ps (SS), +1.6 ps (FF) | S8, B13, `make flat-timing` |
 | Tile cells | about 27,000 (ceiling 54,000) | **49,665** | B10 synthesis |
-| Top's own cells | about 13,000 (ceiling 39,000 in the sign-off's count) | **39,559**, buffers and ties aside (37,892 in S6) | S7 |
-| SLVT share | at most 32% | 8.46% of 516,282 cells (top 6.73%, tile 8.73%) | R7, B12, `make slvt-share` |
-| Scan shift | every chain shifts | tile: 9 chains pass, a cut chain fails; top: 84 chains pass (2,400 cycles) | `make scan-sim-tile`, `scan-sim-top` |
-| Coverage | 90% of lines and branches | tile 96.78% / 96.04%, top 96.96% / 96.53% | B12, S7 |
+| Top's own cells | about 13,000 (ceiling 39,000 in the sign-off's count) | 36,872, buffers and ties aside (39,559 in S7) | S8 |
+| SLVT share | at most 32% | 8.97% of 515,467 cells (tile 8.76%) | S8, B13, `make slvt-share` |
+| Scan shift | every chain shifts | tile: 9 chains pass, a cut chain fails; top: 84 chains pass (2,174 cycles, S8) | `make scan-sim-tile`, `scan-sim-top` |
+| Coverage | 90% of lines and branches | tile 96.78% / 96.04%, top 96.97% / 96.53% | B12, S8 |
 | Mutants, tile | 26 of 30, 14 of 20 | 26 of 30, 16 of 20; the 8 survivors analysed, none reachable by a port test | B12, V10 |
-| Mutants, top | 26 of 30, 14 of 20 | 29 of 30, 17 of 20; 4 survivors analysed, none reachable by a port test | S7, V12 |
+| Mutants, top | 26 of 30, 14 of 20 | 29 of 30, 17 of 20; the same 4 survivors as S7, analysed, none reachable by a port test | S8, V12 |
 | Full load, top and 8 tiles at TT | | 213.9 mW (top's own cells 44.1 mW) | R7, B12, `make power-top` |
 | 4K video on two tiles | at most 18% of full-load cell power | 13.66% | R7, B12, `make power-top` |
-| IR sum of both levels | at most 2.4% at peak load | 2.398% (tile 0.342%, top 2.056%) | B12, S7, `make ir-sum` |
+| IR sum of both levels | at most 2.4% at peak load | 2.169% (tile 0.341%, top 1.828%) | B13, S8 rerun, `scripts/ir_sum.py` as `make ir-sum` runs it |
 
 ## Closed
 
@@ -70,7 +70,10 @@ runs/ records each run.
   a chain, at most 1,200 flops a top-level chain, clock gates' test pins
   on scan_en, and a buffer on every scan input. The scan shift simulation
   passes through every chain of both levels and fails on a cut chain.
-- The tile, signed off: SIGNOFF PASS on its whole run (runs B11 and B12).
+- The tile, signed off: SIGNOFF PASS on its whole run (runs B11, B12 and
+  B13). Run B13 adds a balance step to its clock tree stage
+  (`flow/tile_clock_balance.tcl`, record `tile_clock_balance.rst`), which
+  takes its skew from 162.2 ps to 47.5 ps at SS.
   Its clock tree, routing, timing ECO, fill, GDS and views come from make.
   The views are written one corner a session from the routed database
   with its SPEF (`build/tile/9_final.lef`, `9_final_{SS,TT,FF}.lib`), and
@@ -102,48 +105,52 @@ runs/ records each run.
   standby 3.63% of full load, 4K video on two tiles 13.66% of full load.
   The IR sum of both levels is 2.398% against 2.4%.
 - RTL freeze at `34825f1`, declared here and in the specification,
-  section 11. Coverage runs in CI.
+  section 11. Coverage runs in CI. The later RTL changes each stand in a
+  run record with the report line that asked for them; the last is the
+  splitter's shared parking entry (record `top_route_fifth.rst`), from
+  the size check of run S7.
+- The top's size: 36,872 cells against 39,000 (S8). Each tile keeps one
+  beat buffer in the splitter, and one parking entry serves all tiles in
+  place of a second entry a tile; bench_block_cycles 19.42 against 20.
+- The top's slew (no pin over 320 ps) and IR drop (1.828% on VSS with the
+  tiles' power, against 2.0%) in run S8, with a flow slew limit of 220 ps
+  and M6 straps twice as dense over the halo macros.
+- Skew across levels: 97.8 ps at SS against 100 ps (`make top-skew` on
+  runs B13 and S8).
 
 ## Open items
 
-- Top: its whole sign-off run (run S7, `signoff run signoff/rfe_top.toml`)
+- Top: its whole sign-off run (run S8, `signoff run signoff/rfe_top.toml`)
   fails; each miss stands in `signoff/pending` with its figure and cause.
-  - Setup misses by 6.4 ps at SS at three endpoints, from
-    `m_axis_tready` to the gate copies of the last stages' main entries.
-    The ECO's own timing read -0.1 ps and found no faster flavour left.
-  - Clock slew reaches 64.2 ps at 13 pins of one leaf, against 60 ps.
-  - Ten pins break the 320 ps slew limit: two scan outputs' nets beside
-    the east macro column, where no repeater can stand, and splitter
-    outputs to the block slices of tiles 2 and 3 from weak drivers.
-  - The top's own cells are 39,559 against the ceiling of 39,000, since
-    the block link slices added 1,667. The splitter's second buffer entry
-    of each tile (2,048 flip-flops) has not been tried without.
-  - The static drop on VSS is 2.056% against 2.0% at tile 3's halo
-    macro.
-  - crossings failed on 72 scan-input crossings that the new func false
-    path leaves untimed; with the `[[crossing]]` entry now in the
-    configuration, the crossings check alone passes. record failed on
-    figures that changed since the recorded run.
-- Skew: the tile's spread is 162.2 ps against 80 ps (`make tile-skew`),
-  and across levels 175.8 ps against 100 ps (`make top-skew`). A balance
-  step in the tile's clock tree stage (run B13, record
-  `tile_clock_balance.rst` on branch `tileskew`) reads 47.5 ps at SS and
-  43.7 ps at FF, with SIGNOFF PASS on the tile. It is not merged, because
-  the top has not been rebuilt on its views.
-- Flat timing of both netlists (`make flat-timing`): setup -20.5 ps at SS
-  (-15.9 ps across the tile's edge, from tile 4's gate enable register to
-  its halo write port); hold +8.0 ps (SS) and +1.9 ps (FF).
+  - Setup misses by 33.6 ps at SS at one endpoint, `s_axis_tdata[58]` to
+    the splitter's input slice; hold by 0.8 ps at FF at one endpoint,
+    `s_axis_tdata[255]`, in both modes. The ECO's own timing read
+    -30.9 ps with no faster flavour left.
+  - Clock slew reaches 96.2 ps at one pin, `g_tile[7].halo_wr_ready`,
+    which hangs with a halo macro unbuffered on a clock gate copy; the
+    clock tree stage's far-register step treats only leaves driven by
+    buffers.
+  - ir, electrical and levels failed in S8 only as listed in record
+    `top_route_fifth.rst`: ir and electrical on pending rows with nothing
+    left under them (since removed), and levels because the tile's own
+    run in the build folder was then run B12's. With run B13's in place,
+    `--only power,ir,levels` gave 1.828% on VSS and passed levels; ir
+    then failed only on the stale pending row.
+  - record failed on figures that changed since the recorded run; no run
+    has been recorded since.
+- Flat timing of both netlists (`make flat-timing`): setup -50.6 ps at SS
+  (TNS -132.9 ps); paths across the tile's edge meet with +1.7 ps. Hold
+  +7.6 ps (SS) and +1.6 ps (FF).
 - Four of the top's mutant survivors and the tile's eight stand, none
   reachable by a port test by reasoning and probes, not proof.
 - Both levels are far above their planned cell counts.
 - The top workload is run at 600 bits a block on 32-block stripes. At
   exactly 640 bits the link itself needs 20.04 cycles a received block
   (specification, section 6.2).
-- CI takes about 28 minutes on a fresh checkout (`bash .ci/run` on a
-  clone of `cda56aa`: 16 of 16 steps passed, with the unit benches of
-  both levels now among them). The top splitter's unit bench had stopped
-  on its watchdog since the splitter gained `config_valid`, because no
-  CI step ran it.
+- CI took about 28 minutes on a fresh checkout (`bash .ci/run` on a
+  clone of `cda56aa`: 16 of 16 steps passed). It was not run again by
+  hand on this pass's commits; the top's function checks and unit
+  benches that CI runs passed on the new splitter (run V13).
 
 ## Layout of the repository
 
