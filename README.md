@@ -18,8 +18,8 @@ window network red, lanes purple, ring node cyan, pins on the east edge.
 ![Routed top](doc/images/top_routed.png)
 
 The routed top of run R8 (as signed off in run S8), drawn by
-`make picture-top`: eight tiles in two columns beside the spine, the
-halo macros between them.
+`make picture-top`: the eight tiles in two columns, the spine between
+them.
 
 The design is **not signed off** as a whole. The tile is: its whole
 sign-off run ends in SIGNOFF PASS (run B13, with the clock balance step;
