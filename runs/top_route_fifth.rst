@@ -170,12 +170,21 @@ Script                        Result
 ``make gds-cover-top``        every wire and via shape of the database is in its GDS
 ``make ir-sum``               run with the rerun's report in place of S8's (section 5):
                               2.169%, a pass
-``make power-top``            still running when this record was written; the power rows
-                              of the README stay those of run R7
+``make power-top``            full load 216.552 mW (top's own cells 47.032 mW, one tile
+                              21.190 mW); 4K video on two tiles 30.237 mW, 13.96% of full
+                              load (limit 18%): POWER PASS
 ============================  ==============================================================
 
 7. Not done
 ===========
+
+The top's own cells draw 47.0 mW at full load against 44.1 mW in run R7,
+with 1,817 fewer registers. The parking entry's data register loads the
+head beat in every cycle while it is empty, since its enable is the
+inverse of its valid flag alone; an enable that also asks for a routed
+beat whose buffer is busy would spare that switching, at the cost of the
+ready path's depth. This was found by reading the RTL after the power
+figure, not measured apart.
 
 No ECO round followed run S8. The setup miss sits on an input port's path
 into the splitter's input slice, and the clock slew on a gate copy's

@@ -66,8 +66,8 @@ that name earlier runs come from earlier commits. runs/ records each run.
 | Coverage | 90% of lines and branches | tile 96.78% / 96.04%, top 96.97% / 96.53% | B12, S8 |
 | Mutants, tile | 26 of 30, 14 of 20 | 26 of 30, 16 of 20; the 8 survivors analysed, none reachable by a port test | B12, V10 |
 | Mutants, top | 26 of 30, 14 of 20 | 29 of 30, 17 of 20; the same 4 survivors as S7, analysed, none reachable by a port test | S8, V12 |
-| Full load, top and 8 tiles at TT | | 213.9 mW (top's own cells 44.1 mW) | R7, B12, `make power-top` |
-| 4K video on two tiles | at most 18% of full-load cell power | 13.66% | R7, B12, `make power-top` |
+| Full load, top and 8 tiles at TT | | 216.6 mW (top's own cells 47.0 mW, one tile 21.19 mW) | S8, B13, `make power-top` |
+| 4K video on two tiles | at most 18% of full-load cell power | 13.96% (30.24 of 216.55 mW) | S8, B13, `make power-top` |
 | IR sum of both levels | at most 2.4% at peak load | 2.169% (tile 0.341%, top 1.828%) | B13, S8 rerun, `scripts/ir_sum.py` as `make ir-sum` runs it |
 
 ## Closed
