@@ -157,8 +157,18 @@ def main():
             fail(f"annotation section at {corner} has no count of unannotated drivers")
         if unannotated > UNANNOTATED_LIMIT:
             fail(f"{unannotated} nets without parasitics at {corner}, limit {UNANNOTATED_LIMIT} (log {log})")
-        if len([line for line in lines if re.search(r"slack \((MET|VIOLATED)\)$", line)]) != 2:
+        if len([line for line in lines if re.search(r"slack \((MET|VIOLATED)\)$", line)]) != 3:
             fail(f"path reports missing at {corner} (log {log})")
+        worst = section(lines, "worst setup")
+        if worst is None:
+            fail(f"no worst setup section at {corner}")
+        ends = {}
+        for line in worst:
+            match = re.match(r"^(Startpoint|Endpoint): (\S+)", line)
+            if match:
+                ends[match.group(1)] = match.group(2)
+        if set(ends) != {"Startpoint", "Endpoint"}:
+            fail(f"worst setup path at {corner} names no start or end point (log {log})")
 
         figures = {}
         for check in ("setup", "hold"):
@@ -179,6 +189,7 @@ def main():
                 fail(f"no path crosses a tile boundary for {check} at {corner}")
             figures[f"crossing_{check}"] = rows
         figures["unannotated"] = unannotated
+        figures["worst_path"] = (ends["Startpoint"], ends["Endpoint"])
         figures["seconds"] = seconds
         results[corner] = figures
 
@@ -196,6 +207,11 @@ def main():
         cross_setup = f"{figures['crossing_setup'][0][0]:12.1f}" if "setup" in checks else f"{'-':>12s}"
         print(f"{corner:6s} {setup} {figures['hold']:9.1f} {cross_setup} {figures['crossing_hold'][0][0]:11.1f} "
               f"{figures['unannotated']:11d} {figures['seconds']:7.0f}")
+    for corner, checks in SESSIONS:
+        if "setup" in checks:
+            start, end = results[corner]["worst_path"]
+            print()
+            print(f"Worst setup path at {corner}: {start}  ->  {end}")
     for corner, checks in SESSIONS:
         for check in checks:
             print()

@@ -64,6 +64,13 @@ puts [format "flat_setup_ps %.1f" [expr {[sta::worst_slack_cmd max] * 1e12}]]
 puts [format "flat_setup_tns_ps %.1f" [expr {[sta::total_negative_slack_cmd max] * 1e12}]]
 puts [format "flat_hold_ps %.1f" [expr {[sta::worst_slack_cmd min] * 1e12}]]
 
+# The worst setup path of the whole design, wherever it lies
+puts "=== worst setup"
+set worst [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0]
+report_checks -path_delay max -from [get_property $worst startpoint] -to [get_property $worst endpoint] \
+  -fields {slew cap fanout} -digits 1
+puts "=== end worst setup"
+
 # ----------------------------------------------------------------------
 # Paths across a tile boundary
 # ----------------------------------------------------------------------
