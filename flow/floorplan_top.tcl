@@ -292,4 +292,283 @@ set tap_cell TAPCELL_ASAP7_75t_[string map {SLVT SL LVT L RVT R} [lindex $vt_lis
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $block_halo -halo_width_y $block_halo
 
+# ----------------------------------------------------------------------
+# Registers fixed beside their pins
+# ----------------------------------------------------------------------
+# The two sections below fix registers on free sites of the rows, before
+# placement, so that the placer treats them as obstacles and builds the
+# rest of the logic round them.
+# Free intervals of each row, in dbu, keyed by the row's y
+set row_free [dict create]
+set row_orients [dict create]
+foreach row [$block getRows] {
+  lassign [$row getOrigin] row_x row_y
+  set row_end [expr {$row_x + [$row getSiteCount] * [$row getSpacing]}]
+  dict lappend row_free $row_y [list $row_x $row_end]
+  dict set row_orients $row_y [$row getOrient]
+}
+set row_ys [lsort -integer [dict keys $row_free]]
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach y $row_ys {
+    if {$y >= [$box yMax]} {
+      break
+    }
+    if {$y < [$box yMin]} {
+      continue
+    }
+    set kept {}
+    foreach interval [dict get $row_free $y] {
+      lassign $interval low high
+      if {$high <= [$box xMin] || $low >= [$box xMax]} {
+        lappend kept $interval
+        continue
+      }
+      if {$low < [$box xMin]} {
+        lappend kept [list $low [$box xMin]]
+      }
+      if {$high > [$box xMax]} {
+        lappend kept [list [$box xMax] $high]
+      }
+    }
+    dict set row_free $y $kept
+  }
+}
+
+# Takes the free sites nearest to x in the row at y for a cell of the
+# given width; returns the cell's left edge.
+proc slice_take {y x width step} {
+  upvar row_free row_free
+  set best ""
+  set best_distance 1e30
+  set index 0
+  foreach interval [dict get $row_free $y] {
+    lassign $interval low high
+    if {$high - $low >= $width} {
+      set left [expr {$x - $width / 2}]
+      set left [expr {$low + int(round(double($left - $low) / $step)) * $step}]
+      set left [expr {max($low, min($high - $width - (($high - $low) % $step), $left))}]
+      if {$left + $width <= $high} {
+        set distance [expr {abs($left + $width / 2 - $x)}]
+        if {$distance < $best_distance} {
+          set best [list $index $left]
+          set best_distance $distance
+        }
+      }
+    }
+    incr index
+  }
+  if {$best eq ""} {
+    error "no room in the row at [microns $y] um"
+  }
+  lassign $best index left
+  lassign [lindex [dict get $row_free $y] $index] low high
+  set pieces {}
+  if {$left > $low} {
+    lappend pieces [list $low $left]
+  }
+  if {$high > $left + $width} {
+    lappend pieces [list [expr {$left + $width}] $high]
+  }
+  dict set row_free $y [lreplace [dict get $row_free $y] $index $index {*}$pieces]
+  return $left
+}
+
+# Takes the free sites nearest to (x, y) over the rows within reach dbu of
+# y; returns {left y} of the cell.
+proc slice_take_near {x y width step reach} {
+  upvar row_free row_free
+  set best ""
+  set best_cost 1e30
+  foreach row_y [dict keys $row_free] {
+    if {abs($row_y - $y) > $reach} {
+      continue
+    }
+    foreach interval [dict get $row_free $row_y] {
+      lassign $interval low high
+      if {$high - $low < $width} {
+        continue
+      }
+      set left [expr {$low + int(round(double($x - $width / 2 - $low) / $step)) * $step}]
+      set left [expr {max($low, min($low + (($high - $low - $width) / $step) * $step, $left))}]
+      set cost [expr {abs($left + $width / 2 - $x) + abs($row_y - $y)}]
+      if {$cost < $best_cost} {
+        set best [list $row_y $left]
+        set best_cost $cost
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "no free row within [microns $reach] um of ([microns $x], [microns $y])"
+  }
+  lassign $best row_y left
+  slice_take $row_y [expr {$left + $width / 2}] $width $step
+  return [list $left $row_y]
+}
+
+# ----------------------------------------------------------------------
+# Input slice beside its pins
+# ----------------------------------------------------------------------
+# The registers that take the input stream's bits (the splitter's head and
+# spare entries) stand fixed beside their own pins in the south band. Placed
+# freely, the global placer drew 143 of the 292 head registers 60 to 290 um
+# up the spine towards their nine loads each, and the port paths, with the
+# hold buffers that the spare entries' branch needed, missed their 500 ps
+# budget by 33.6 ps at SS (head[94] from s_axis_tdata[58], run S8). Their
+# loads are reached within a cycle from the spine's foot instead.
+#
+# Each port named in input_slice_ports must reach exactly one register of
+# each prefix in input_slice_registers; anything else stops the stage. The
+# registers of the k-th port from the west stand in row input_slice_row +
+# (k mod input_slice_stagger) for the first prefix, the next rows up for
+# the next, centred on the pin where the row has room, else at the nearest
+# free sites of that row.
+if {[info exists input_slice_ports]} {
+  set slice_ports {}
+  set slice_names {}
+  foreach pattern $input_slice_ports {
+    if {[regexp {^(\w+)\[(\d+):(\d+)\]$} $pattern -> base high_bit low_bit]} {
+      for {set bit $low_bit} {$bit <= $high_bit} {incr bit} {
+        lappend slice_names "$base\[$bit\]"
+      }
+    } else {
+      lappend slice_names $pattern
+    }
+  }
+  foreach name $slice_names {
+    set ports [get_ports $name]
+    if {$ports eq {}} {
+      error "input slice: no port $name"
+    }
+    foreach port $ports {
+      set bterm [$block findBTerm [get_full_name $port]]
+      lassign [$bterm getFirstPinLocation] found pin_x pin_y
+      if {!$found} {
+        error "input slice: port [get_full_name $port] has no pin"
+      }
+      lappend slice_ports [list $pin_x [get_full_name $port]]
+    }
+  }
+  set slice_ports [lsort -integer -index 0 $slice_ports]
+
+  set site_step  [dbu $site_width]
+  set first_row  [lsearch -exact $row_ys [expr {[lindex $row_ys 0] + $input_slice_row * [dbu $row_height]}]]
+  if {$first_row < 0} {
+    error "input slice: no row $input_slice_row"
+  }
+  set fixed 0
+  set worst_offset 0.0
+  set k 0
+  foreach entry $slice_ports {
+    lassign $entry pin_x port
+    set registers {}
+    foreach cell [get_fanout -from [get_ports $port] -flat -endpoints_only -only_cells] {
+      set inst [sta::sta_to_db_inst $cell]
+      set master [$inst getMaster]
+      if {[$master isSequential] && ![string match ICG* [$master getName]]} {
+        lappend registers $inst
+      }
+    }
+    set prefix_index 0
+    foreach prefix $input_slice_registers {
+      set found {}
+      foreach inst $registers {
+        if {[string first "$prefix\[" [string map {\\ ""} [$inst getName]]] == 0} {
+          lappend found $inst
+        }
+      }
+      if {[llength $found] != 1} {
+        error "input slice: $port reaches [llength $found] registers named $prefix\[...\]"
+      }
+      set inst  [lindex $found 0]
+      set row_index [expr {$first_row + $prefix_index * $input_slice_stagger + $k % $input_slice_stagger}]
+      set y [lindex $row_ys $row_index]
+      set width [[$inst getMaster] getWidth]
+      set left [slice_take $y $pin_x $width $site_step]
+      $inst setOrient [dict get $row_orients $y]
+      $inst setLocation $left $y
+      $inst setPlacementStatus FIRM
+      set worst_offset [expr {max($worst_offset, abs([microns [expr {$left + $width / 2 - $pin_x}]]))}]
+      incr fixed
+      incr prefix_index
+    }
+    incr k
+  }
+  puts [format "Input slice: %d registers of %d ports fixed beside their pins, up to %.2f um off along the edge" \
+    $fixed [llength $slice_ports] $worst_offset]
+}
+
+# ----------------------------------------------------------------------
+# Block slices beside their tiles
+# ----------------------------------------------------------------------
+# Each tile's block link slice registers its blk_in_ready, which the tile
+# drives late in the cycle, so that the slice's registers must stand beside
+# the tile. With the input slice at the die's edge, the placer drew 59 of
+# tile 3's 65 slice registers 300 to 400 um down the spine, and the path
+# from tile 3's blk_in_ready to their clock gate copies' enables missed by
+# 83.2 ps after the clock tree (run C23). The register that drives each
+# tile input pin named in block_slice_pins stands fixed on the free sites
+# nearest that pin, within block_slice_reach um of it up or down; a pin
+# driven by other than one register stops the stage.
+if {[info exists block_slice_pins]} {
+  set site_step [dbu $site_width]
+  set reach [dbu $block_slice_reach]
+  set fixed 0
+  set worst_offset 0.0
+  foreach number [lsort -integer [dict keys $tiles]] {
+    set tile [dict get $tiles $number]
+    set pins {}
+    foreach iterm [$tile getITerms] {
+      set name [[$iterm getMTerm] getName]
+      foreach pattern $block_slice_pins {
+        if {$name eq $pattern || [string first "$pattern\[" $name] == 0} {
+          lassign [$iterm getAvgXY] found pin_x pin_y
+          if {!$found} {
+            error "block slice: [$tile getName]/$name has no shape"
+          }
+          lappend pins [list $pin_y $pin_x $name]
+        }
+      }
+    }
+    if {[llength $pins] == 0} {
+      error "block slice: [$tile getName] has none of the pins $block_slice_pins"
+    }
+    foreach entry [lsort -integer -index 0 $pins] {
+      lassign $entry pin_y pin_x name
+      set pin [get_pins "[$tile getName]/$name"]
+      if {[llength $pin] != 1} {
+        error "block slice: no pin [$tile getName]/$name"
+      }
+      set registers {}
+      foreach cell [get_fanin -to $pin -flat -startpoints_only -only_cells] {
+        set inst [sta::sta_to_db_inst $cell]
+        set master [$inst getMaster]
+        if {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
+          lappend registers $inst
+        }
+      }
+      if {[llength $registers] != 1} {
+        error "block slice: [$tile getName]/$name is driven by [llength $registers] registers"
+      }
+      set inst [lindex $registers 0]
+      if {[$inst getPlacementStatus] eq "FIRM"} {
+        continue
+      }
+      set width [[$inst getMaster] getWidth]
+      lassign [slice_take_near $pin_x $pin_y $width $site_step $reach] left row_y
+      $inst setOrient [dict get $row_orients $row_y]
+      $inst setLocation $left $row_y
+      $inst setPlacementStatus FIRM
+      set offset [microns [expr {abs($left + $width / 2 - $pin_x) + abs($row_y - $pin_y)}]]
+      set worst_offset [expr {max($worst_offset, $offset)}]
+      incr fixed
+    }
+  }
+  puts [format "Block slices: %d registers fixed beside their tiles' pins, up to %.2f um away" \
+    $fixed $worst_offset]
+}
+
 save_stage

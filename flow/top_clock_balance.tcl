@@ -96,6 +96,10 @@ puts "Ungated registers taken back from gate roots: $returned"
 # S6). Registers further than clock_leaf_reach um (Manhattan) from their
 # leaf's buffer move to a buffer of their own, halfway between that
 # buffer and their centre, driven by the same leaf.
+# A gate copy's net counts as a leaf too, and an SRAM's clock pin as a
+# register: tile 7's halo_wr_ready register and its low halo macro, 25 and
+# 60 um from the gate copy that drove them with no buffer between, reached
+# 96.2 ps of clock slew at TT against 60 ps (run S8).
 set far_buffers 0
 set far_registers 0
 if {[info exists clock_leaf_reach]} {
@@ -106,13 +110,17 @@ if {[info exists clock_leaf_reach]} {
       continue
     }
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set driver_master [[[$driver getInst] getMaster] getName]
+    if {![string match BUF* $driver_master] && ![string match ICG* $driver_master]} {
       continue
     }
     lassign [$driver getAvgXY] found dx dy
     set far {}
     foreach load [$net getITerms] {
-      if {![ct_is_register $load]} {
+      if {![ct_is_register $load] && [[[$load getInst] getMaster] getName] ni $macros} {
         continue
       }
       lassign [$load getAvgXY] found x y

@@ -65,8 +65,15 @@ set north_layers         {M5 M7}
 # row for a repeater, and ten reached 335 to 459 ps of slew (run S6).
 # The input stream's handshakes stay next to the scan ports, since at the
 # edge's end s_axis_tvalid missed its budget by 96 ps (run C19).
+# The bits that the splitter's control reads from the head entry, the
+# keep bits and the header's first-row flag and sync byte (bits 48 to 63
+# of the first word), stand next to the handshakes at the spine's foot.
+# In bus order, 40 um further west, a sync bit's head register was drawn
+# 250 um up the spine towards that logic and its port path missed its
+# budget by 33.6 ps (head[94], run S8).
 set south_pins {
-  s_axis_tdata[127:0] s_axis_tkeep s_axis_tlast s_axis_tdest s_axis_tvalid s_axis_tready
+  s_axis_tdata[47:0] s_axis_tdata[127:64] s_axis_tkeep s_axis_tdata[63:48]
+  s_axis_tlast s_axis_tdest s_axis_tvalid s_axis_tready
   scan_in scan_en test_mode
   core_clk core_rst_n ring_clk ring_rst_n
   scan_out
@@ -88,6 +95,25 @@ set north_pins {
   m_axis_tlast[4] m_axis_tlast[5] m_axis_tlast[6] m_axis_tlast[7]
   m_axis_tdata[639:512] m_axis_tdata[767:640] m_axis_tdata[895:768] m_axis_tdata[1023:896]
 }
+# The input stream's data registers stand fixed beside their pins
+# (floorplan_top.tcl, input slice): rows 4 to 7 of the south band for the
+# head entry and 8 to 11 for the spare, below the tiles' halo, leaving the
+# lowest rows to the port buffers. The bits that the splitter's control
+# reads from the head entry stay free, next to that logic: TDEST, TKEEP,
+# TLAST and the header's first-row flag and sync byte (bits 48 to 63 of
+# the first word). Fixed at their pins too, their paths into the control
+# came to -0.5 ps (head[92], a sync bit) and +1.2 ps (head[0], TDEST) at
+# placement (runs P18 and P19), against +48.2 ps in run P17.
+set input_slice_ports      {s_axis_tdata[47:0] s_axis_tdata[255:64]}
+set input_slice_registers  {u_splitter.head u_splitter.spare}
+set input_slice_row        4
+set input_slice_stagger    4
+# Each tile's block slice stands fixed beside the tile's blk_in pins
+# (floorplan_top.tcl, block slices), on the nearest free sites within
+# 12 um up or down: with the macro column between them, the nearest sites
+# lie in the spine 19 um from the pins.
+set block_slice_pins       {blk_in_data blk_in_last}
+set block_slice_reach      12.0
 set min_routing_layer    M2
 set max_routing_layer    M7
 set tap_distance         25

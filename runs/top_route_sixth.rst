@@ -1,0 +1,134 @@
+.. ======================================================================
+.. top_route_sixth.rst  Runs P18 to S9, the input slice beside its pins
+.. ======================================================================
+
+##########################################################
+Runs P18 to S9: the input slice beside its pins
+##########################################################
+
+1. Input
+========
+
+Run S8 (record ``top_route_fifth.rst``) left three items open:
+
+* setup -33.6 ps at SS from ``s_axis_tdata[58]`` to
+  ``u_splitter.head[94]``, and hold -0.8 ps at FF from
+  ``s_axis_tdata[255]`` to ``u_splitter.spare[291]``;
+* clock slew 96.2 ps at TT against 60 ps at
+  ``g_tile[7].halo_wr_ready``;
+* flat timing -50.6 ps at SS, on the same port path as the first item
+  (the flat timing script now names the worst path of the whole design).
+
+The setup path ran from the pin at x = 30.7 um through five hold
+buffers (100 ps), the port buffer and the head entry's input multiplexer
+beside the pin, and then six repeaters (230 ps) up the spine to the head
+register, which stood 250 um north of the die's south edge. In the placed
+database of run P17, 143 of the 292 head registers stood 60 to 290 um up
+the spine, drawn towards their nine loads each (the tiles' beat buffers,
+the parking entry and the splitter's control), while the spare registers
+stayed beside the pins (median 3 um from the edge). Most of the other
+port paths into the head entry met by 10 to 17 ps only.
+
+Tile 7's ``halo_wr_ready`` register and its low halo macro hung on the
+clock gate copy ``g_tile7.u_clock_gate.u_icg_b1r`` with no buffer
+between, 25 and 60 um from it. The clock tree stage's far-register step
+treated only nets driven by buffers, and took no SRAM clock pin.
+
+2. Changes
+==========
+
+==================  ====================================================
+Change              Reason and figure
+==================  ====================================================
+Input slice         ``floorplan_top.tcl`` fixes the head and spare
+                    registers of the input stream's data bits beside
+                    their own pins in the south band (rows 4 to 11, four
+                    rows a register kind, staggered), before placement.
+                    A port that reaches other than one register of each
+                    kind stops the stage.
+South pin order     The bits that the splitter's control reads from the
+                    head entry (TKEEP, TLAST, TDEST and the header's
+                    bits 48 to 63, its first-row flag and sync byte)
+                    stand next to the handshakes at the spine's foot,
+                    and their head registers stay free.
+Far registers       The clock tree stage's far-register step also takes
+                    nets driven by a clock gate copy, and SRAM clock
+                    pins as well as registers.
+==================  ====================================================
+
+3. Placement trials
+===================
+
+Each trial ran the floorplan and placement stages with ``make THREADS=8
+top-place`` on the tile of run B13. Slack is at SS with ideal clocks on
+placement parasitics, after the stage's timing repair.
+
+=====  ===============================================  ========  ===============================================
+Run    Input slice                                      WNS (ps)  Worst path
+=====  ===============================================  ========  ===============================================
+P17    free (run S8's placement)                        +48.2     (port paths are not critical with ideal clocks)
+P18    every data, keep and TDEST bit fixed, bus order  -0.5      ``head[92]`` (a sync bit) to tile 5's buffer
+                                                                  word 231, through the header match
+P19    as P18, control bits next to the handshakes      +1.2      ``head[0]`` (TDEST) to ``blk_data[56]``, 290 ps
+                                                                  of repeaters to the control logic
+P20    data bits only fixed (480 registers), control    +4.2      ``skid_valid`` of tile 1's output stream to
+       bits free next to the handshakes                           ``m_axis_tdata[250]``; the next at +23.5
+=====  ===============================================  ========  ===============================================
+
+With every bit fixed at its pin (P18, P19), the control paths out of the
+head entry ran 200 um or more to the control logic, which the placer
+keeps up the spine beside the tiles' buffers. P20 keeps the data bits,
+whose only loads are the beat buffers' words and the parking entry, at
+their pins, and leaves the 51 control bits free; their pins now stand at
+the spine's foot, so their port paths stay short wherever the placer puts
+the registers. P20 has 50,460 cells (7,928.4 um2).
+
+4. Clock tree of run P20 (C23)
+==============================
+
+``make THREADS=8 top-final`` from run P20. The far-register step moved
+four registers behind two buffers (the spare entry's ``spare[2]``, 92 um
+from its leaf, and three ring node registers 46 to 47 um away). Tile 7's
+low halo macro now hangs on a buffered leaf of its gate copy, 25.7 um
+from its driver. After the stage's repair, setup was -83.2 ps (TNS
+-267.4 ps) at SS, hold +22.3 ps at SS and -2.0 ps at FF.
+
+The four failing endpoints were the enables of one clock gate's copies
+(``_60565_`` in bands 7, 1, 6 and 2), the gate of tile 3's block link
+slice. Its enable comes from tile 3's ``blk_in_ready``, which the tile's
+view gives 783 ps after the tile's clock pin. The placer had drawn 59 of
+the slice's 65 data registers (``g_tile[3].slice_data``) 300 to 400 um
+down the spine, between the input slice at the die's edge and the tile,
+and the enable ran 330 ps of wire to reach their gate copies. In run P17
+the splitter's head entry stood halfway up the spine and the slices near
+their tiles.
+
+5. Block slices beside their tiles
+==================================
+
+``floorplan_top.tcl`` now also fixes, before placement, the register
+that drives each tile's ``blk_in_data`` and ``blk_in_last`` pins (the
+block slice's main entry) on the free sites nearest the pin: 520
+registers, up to 21.8 um away, since the halo macro column lies between
+the tile and the spine's rows. A trial of the floorplan, placement and
+clock tree stages with ``THREADS=6`` outside the build folder (the
+scripts of the make rules run by hand) gave:
+
+=====  =========================================  ========  ==========================================
+Run    Stage                                      WNS (ps)  Note
+=====  =========================================  ========  ==========================================
+P21    placement, ideal clocks                    +4.7      worst ``m_axis_tdata[248]``; 50,889 cells
+C24    clock tree, after the stage's repair       -16.4     TNS -66.4 ps; hold +14.6 (SS), +2.1 (FF)
+=====  =========================================  ========  ==========================================
+
+against -83.2 ps (C23) and -40.9 ps (C22, run S8's tree). Run R9, the
+route of C23, was stopped at global route (-66.0 ps before repair), and
+the top was built again with ``make THREADS=8 top-final``.
+
+The check in the block slice section was seen to fail on a bad input:
+with ``blk_in_valid`` added to the pins (driven through an AND of the
+slice's valid flag and the tile's open state), the stage stopped with
+``block slice: g_tile[0].u_tile/blk_in_valid is driven by 2 registers``.
+The input slice section stopped in the same way on ``s_axis_tlast``,
+whose head register synthesis had merged into another
+(``reaches 0 registers named u_splitter.head[...]``).
