@@ -115,6 +115,16 @@ C22  top    clock tree         -40.9     -186.2     -1.9       not run   not    
 R8   top    detailed route     -52.6     -177.1     7.6        0         0        n/a         `top_route_fifth.rst`_
 E7   top    ECO                -30.9     -30.9      7.6        n/a       n/a      n/a         `top_route_fifth.rst`_
 S8   top    sign-off           -33.6     n/a        -0.8       0         0        9720.6      `top_route_fifth.rst`_
+P18  top    placement          -0.5      n/a        n/a        not run   not      n/a         `top_route_sixth.rst`_
+P19  top    placement          1.2       n/a        n/a        not run   not      n/a         `top_route_sixth.rst`_
+P20  top    placement          4.2       n/a        n/a        not run   not      7928.4      `top_route_sixth.rst`_
+C23  top    clock tree         -83.2     -267.4     -2.0       not run   not      n/a         `top_route_sixth.rst`_
+R9   top    global route       -66.0     n/a        n/a        n/a       not      n/a         `top_route_sixth.rst`_
+P21  top    placement          4.7       n/a        n/a        not run   not      7972.2      `top_route_sixth.rst`_
+C24  top    clock tree         -16.4     -66.4      2.1        not run   not      n/a         `top_route_sixth.rst`_
+P22  top    placement          4.7       n/a        n/a        not run   not      7972.2      `top_route_sixth.rst`_
+C25  top    clock tree         -16.4     -66.4      2.1        not run   not      n/a         `top_route_sixth.rst`_
+R10  top    global route       -29.8     n/a        -6.4       n/a       not      n/a         `top_route_sixth.rst`_
 ===  =====  =================  ========  =========  =========  ========  =======  ==========  ============================
 
 2. Cell counts
@@ -185,6 +195,7 @@ the top, which have an asynchronous reset and no scan twin.
 .. _top_route_fourth.rst: top_route_fourth.rst
 .. _tile_clock_balance.rst: tile_clock_balance.rst
 .. _top_route_fifth.rst: top_route_fifth.rst
+.. _top_route_sixth.rst: top_route_sixth.rst
 
 4. Early sign-off
 =================

@@ -132,3 +132,17 @@ slice's valid flag and the tile's open state), the stage stopped with
 The input slice section stopped in the same way on ``s_axis_tlast``,
 whose head register synthesis had merged into another
 (``reaches 0 registers named u_splitter.head[...]``).
+
+6. Runs P22 to R10
+==================
+
+``make THREADS=8 top-final`` on commit ``978fa86`` rebuilt the top from
+synthesis on the tile of run B13. Placement (P22) and the clock tree
+stage (C25) gave the figures of the trial runs P21 and C24 exactly:
++4.7 ps, 50,889 cells and 7,972.2 um2 at placement; -16.4 ps (TNS
+-66.4 ps), hold +14.6 ps (SS) and +2.1 ps (FF) after the tree.
+
+The route (R10) read -29.8 ps at SS before the global route's repair,
+against -66.0 ps in run R9, and hold +13.6 ps (SS) and -6.4 ps (FF).
+The machine stopped during the hold repair at global route, and the
+build folder, with the tile of run B13, was lost with it.
