@@ -6,10 +6,11 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 OUT=build/signoff_logs
-# The runs of record used ten threads for the tile and eight for every
-# stage of the top (runs B12 and P16 to S7). A top route and a tile route
-# do not fit side by side in 48 GB.
-TILE_THREADS=${TILE_THREADS:-10}
+# Thread counts of the runs of record: the tile's run B13 was built with
+# four threads and again with eight, to the same figures at the clock
+# tree, route, ECO and skew steps; the top with eight at every stage.
+# A top route and a tile route do not fit side by side in 48 GB.
+TILE_THREADS=${TILE_THREADS:-8}
 TOP_PLACE_THREADS=${TOP_PLACE_THREADS:-8}
 TOP_ROUTE_THREADS=${TOP_ROUTE_THREADS:-8}
 SIGNOFF_CORES=${SIGNOFF_CORES:-8}
