@@ -146,3 +146,25 @@ The route (R10) read -29.8 ps at SS before the global route's repair,
 against -66.0 ps in run R9, and hold +13.6 ps (SS) and -6.4 ps (FF).
 The machine stopped during the hold repair at global route, and the
 build folder, with the tile of run B13, was lost with it.
+
+7. The rebuild: tile run B13 again, runs P23 to S9
+==================================================
+
+On a new machine, ``make THREADS=8 tile-final tile-final-views`` rebuilt
+the tile from synthesis on commit ``44504e1``. Run B13 had been built
+with four threads; with eight, its clock tree stage (before repair
+-302.2 ps, hold -67.6 ps and -55.3 ps), route (setup -4.2 ps, hold
+-2.4 ps and -3.6 ps, no violation) and ECO (196 swaps; +16.2 ps, hold
++2.1 ps and +0.5 ps) printed the same figures, and ``make tile-skew``
+the same 47.5 ps (SS) and 43.7 ps (FF). The tile's sign-off run
+(``signoff run signoff/rfe_tile.toml -j 6``, 23 minutes beside the
+top's placement) ended in SIGNOFF PASS, 28 passed, and its record check
+passed against the recorded figures. ``make power-tile`` read 21.190 mW
+at full load and 0.744 mW in standby (3.51%, limit 12%);
+``scan-sim-tile`` passed on 9 chains and ``gds-cover-tile`` found no
+uncovered shape.
+
+``make THREADS=8 top-final`` then rebuilt the top. Placement (P23) and
+the clock tree stage (C26) printed the figures of P22 and C25 again, and
+the global route (R11) those of R10: -29.8 ps (SS) before repair, hold
++13.6 ps (SS) and -6.4 ps (FF), no overflow.
