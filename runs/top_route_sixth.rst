@@ -157,8 +157,8 @@ with four threads; with eight, its clock tree stage (before repair
 -2.4 ps and -3.6 ps, no violation) and ECO (196 swaps; +16.2 ps, hold
 +2.1 ps and +0.5 ps) printed the same figures, and ``make tile-skew``
 the same 47.5 ps (SS) and 43.7 ps (FF). The tile's sign-off run
-(``signoff run signoff/rfe_tile.toml -j 6``, 23 minutes beside the
-top's placement) ended in SIGNOFF PASS, 28 passed, and its record check
+(``signoff run signoff/rfe_tile.toml -j 6``, 32 minutes beside the
+top's placement and clock tree) ended in SIGNOFF PASS, 28 passed, and its record check
 passed against the recorded figures. ``make power-tile`` read 21.190 mW
 at full load and 0.744 mW in standby (3.51%, limit 12%);
 ``scan-sim-tile`` passed on 9 chains and ``gds-cover-tile`` found no
