@@ -31,25 +31,25 @@ and clock slew by 36.2 ps at one pin, as listed below. The top's figures
 come from runs P17 to S8 and the scripts on them, made on commit
 `4fc0b4b`; the IR figure and the levels check were run again after S8
 with run B13's own sign-off output in place (record
-`top_route_fifth.rst`, section 5). The tile's figures come from run B13
-where its row names it, and from run B12 on `b6e804b` elsewhere; rows
+`top_route_fifth.rst`, section 5). The tile's figures come from run B13,
+rebuilt with eight threads on commit `44504e1` to the same figures and
+signed off again there (record `top_route_sixth.rst`, section 7); rows
 that name earlier runs come from earlier commits. runs/ records each run.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Tile throughput | at most 20 cycles a block | 17.45 | B12 sign-off, bench |
+| Tile throughput | at most 20 cycles a block | 17.45 | B13 sign-off, bench |
 | Top throughput, eight tiles | at most 20 cycles a block | 19.42 (600-bit blocks) | S8, bench |
-| Latency, last beat to first pixel | at most 24 cycles | 22 | B12 sign-off, bench |
-| Tile timing, extracted, both modes, SS/TT/FF | setup and hold met | setup +16.9 ps, hold +1.9 ps | B12 |
+| Latency, last beat to first pixel | at most 24 cycles | 22 | B13 sign-off, bench |
 | Tile sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 28 checks, setup +16.2 ps, hold +3.1 ps | B13 |
-| Tile routing, DRC, LVS, RTL and netlist equivalence | clean | pass | B12 |
-| Tile static IR drop | at most 0.4% | 0.342% | B12 |
-| Tile power, workload at TT | | 19.18 mW (sign-off), 21.23 mW (`make power-tile`) | B12 |
-| Standby, enabled idle tile | at most 12% of full-load cell power | 3.63% (0.771 of 21.225 mW) | B12, `make power-tile` |
+| Tile routing, DRC, LVS, RTL and netlist equivalence | clean | pass | B13 |
+| Tile static IR drop | at most 0.4% | 0.341% (VSS), 0.282% (VDD) | B13 |
+| Tile power, workload at TT | | 19.15 mW (sign-off), 21.19 mW (`make power-tile`) | B13 |
+| Standby, enabled idle tile | at most 12% of full-load cell power | 3.51% (0.744 of 21.190 mW) | B13, `make power-tile` |
 | Skew within a tile | at most 80 ps | 47.5 ps at SS, 43.7 ps at FF (core_clk; 162.2 ps in B12) | B13, `make tile-skew` |
-| Port registers' skew, tile | signoff's bound (50 ps) | 27.8 ps | B12 |
+| Port registers' skew, tile | signoff's bound (50 ps) | 28.4 ps | B13 |
 | Top routed | routed, GDS | 0 router violations, no global-route overflow, GDS written by `make top-final` | R8 |
 | Top timing, sign-off, func | setup and hold met | **setup -33.6 ps** (SS; 1 of 26,040 endpoints, `s_axis_tdata[58]` to the splitter's input slice), **hold -0.8 ps** (FF; 1 endpoint, `s_axis_tdata[255]`) | S8 |
 | Top timing, sign-off, shift | setup and hold met | setup met; **hold -0.8 ps** at FF at the same input endpoint | S8 |
@@ -63,8 +63,8 @@ that name earlier runs come from earlier commits. runs/ records each run.
 | Top's own cells | about 13,000 (ceiling 39,000 in the sign-off's count) | 36,872, buffers and ties aside (39,559 in S7) | S8 |
 | SLVT share | at most 32% | 8.97% of 515,467 cells (tile 8.76%) | S8, B13, `make slvt-share` |
 | Scan shift | every chain shifts | tile: 9 chains pass, a cut chain fails; top: 84 chains pass (2,174 cycles, S8) | `make scan-sim-tile`, `scan-sim-top` |
-| Coverage | 90% of lines and branches | tile 96.78% / 96.04%, top 96.97% / 96.53% | B12, S8 |
-| Mutants, tile | 26 of 30, 14 of 20 | 26 of 30, 16 of 20; the 8 survivors analysed, none reachable by a port test | B12, V10 |
+| Coverage | 90% of lines and branches | tile 96.78% / 96.04%, top 96.97% / 96.53% | B13, S8 |
+| Mutants, tile | 26 of 30, 14 of 20 | 26 of 30, 16 of 20; the 8 survivors analysed, none reachable by a port test | B13, V10 |
 | Mutants, top | 26 of 30, 14 of 20 | 29 of 30, 17 of 20; the same 4 survivors as S7, analysed, none reachable by a port test | S8, V12 |
 | Full load, top and 8 tiles at TT | | 216.6 mW (top's own cells 47.0 mW, one tile 21.19 mW) | S8, B13, `make power-top` |
 | 4K video on two tiles | at most 18% of full-load cell power | 13.96% (30.24 of 216.55 mW) | S8, B13, `make power-top` |
@@ -108,7 +108,7 @@ that name earlier runs come from earlier commits. runs/ records each run.
   and four change no port in a reachable state, by reasoning and probes
   (runs V11 and V12, record `top_mutant_tests.rst`).
 - Power at TT on the final netlists with extracted parasitics: tile
-  standby 3.63% of full load, 4K video on two tiles 13.66% of full load.
+  standby 3.51% of full load (run B13), 4K video on two tiles 13.66% of full load.
   The IR sum of both levels is 2.398% against 2.4%.
 - RTL freeze at `34825f1`, declared here and in the specification,
   section 11. Coverage runs in CI. The later RTL changes each stand in a
