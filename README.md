@@ -27,7 +27,11 @@ runs B11 and B12 before it). The top is routed and streamed to GDS from
 make on its own clock distribution, against run B13's tile views (runs
 P17, C22, R8, E7). Its whole sign-off run (S8) misses setup by 33.6 ps at
 one input-port endpoint, hold by 0.8 ps at FF at one input-port endpoint,
-and clock slew by 36.2 ps at one pin, as listed below. The top's figures
+and clock slew by 36.2 ps at one pin, as listed below. The floorplan of
+commit `978fa86`, which fixes the input stream's data registers beside
+their pins and each tile's block slice beside the tile, is built to the
+global route only (runs P23, C26 and R11) and not yet signed off; the
+open items give its figures. The top's sign-off figures
 come from runs P17 to S8 and the scripts on them, made on commit
 `4fc0b4b`; the IR figure and the levels check were run again after S8
 with run B13's own sign-off output in place (record
@@ -153,10 +157,18 @@ that name earlier runs come from earlier commits. runs/ records each run.
 - The top workload is run at 600 bits a block on 32-block stripes. At
   exactly 640 bits the link itself needs 20.04 cycles a received block
   (specification, section 6.2).
-- CI took about 28 minutes on a fresh checkout (`bash .ci/run` on a
-  clone of `cda56aa`: 16 of 16 steps passed). It was not run again by
-  hand on this pass's commits; the top's function checks and unit
-  benches that CI runs passed on the new splitter (run V13).
+- The top on the floorplan of commit `978fa86` (record
+  `top_route_sixth.rst`): placement +4.7 ps (P23), clock tree -16.4 ps
+  with hold +2.1 ps at FF (C26), global route -29.8 ps at SS before
+  repair and hold -6.4 ps at FF, no overflow (R11). It has not been
+  routed in detail, and the sign-off run S9 on it has not been made.
+  Its hold repair at global route (408 endpoints under the 10 ps margin)
+  ran for over an hour on one thread: the stack, sampled with gdb,
+  stood each time in the global router's maze routing, called from the
+  incremental parasitics update after each hold buffer. Run R10 was lost
+  with its machine at the same step.
+- CI passed 16 of 16 steps on a fresh clone of `44504e1` (`bash .ci/run`
+  with an empty HOME, 3,143 s, on seven cores beside a tile route).
 
 ## Layout of the repository
 
@@ -195,7 +207,8 @@ platform of OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`.
 | `python3 tests/cases/gen_cases.py` | regenerates the test cases from the model |
 | `signoff run signoff/rfe_tile.toml` | the whole sign-off of the tile (then `rfe_top.toml`) |
 
-The stages were run with `THREADS=10` for the tile and 8 for every stage
-of the top; a stage repeats exactly only at the same thread count. The
+The stages were run with `THREADS=8` for the tile (run B13 was built
+with 4 and again with 8, to the same figures) and 8 for every stage of
+the top; a stage repeats exactly only at the same thread count. The
 top's routing stage needs about 35 GB, so it cannot share a 48 GB machine
 with a tile route.
