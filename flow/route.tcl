@@ -64,26 +64,56 @@ puts [format "Global route: setup %.1f ps (SS), hold %.1f ps (SS), %.1f ps (FF)"
 # ----------------------------------------------------------------------
 set hold_margin [expr {[info exists ::env(RFE_HOLD_MARGIN)] ? $::env(RFE_HOLD_MARGIN) : 10}]
 
-global_route -start_incremental
-repair_design
-# scan_en is freed for the shift paths into SI, with its own fanout to
-# the SE pins left out, as in the clock tree stage. Hold repair follows
-# the clock tree stage's setting.
-if {![info exists clock_tree_timing_repair] || $clock_tree_timing_repair} {
+# Hold repair with scan_en freed for the shift paths into SI, with its
+# own fanout to the SE pins left out, as in the clock tree stage.
+proc route_hold_repair {margin} {
   unset_case_analysis [get_ports scan_en]
   set_false_path -hold -from [get_ports scan_en]
-  repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+  repair_timing -hold -hold_margin $margin -allow_setup_violations
   read_constraints func
+}
+
+proc route_slacks {label} {
+  estimate_parasitics -global_routing
+  puts [format "%s: setup %.1f ps (SS), hold %.1f ps (SS), %.1f ps (FF)" $label \
+    [expr {[sta::worst_slack_scene [sta::find_scene SS] max] * 1e12}] \
+    [expr {[sta::worst_slack_scene [sta::find_scene SS] min] * 1e12}] \
+    [expr {[sta::worst_slack_scene [sta::find_scene FF] min] * 1e12}]]
+}
+
+set hold_repair [expr {![info exists clock_tree_timing_repair] || $clock_tree_timing_repair}]
+set hold_on_placement [expr {[info exists route_hold_on_placement] && $route_hold_on_placement}]
+
+global_route -start_incremental
+repair_design
+# Hold repair follows the clock tree stage's setting. On global-route
+# parasitics each hold buffer reroutes its nets in the incremental
+# global router. At the top (route_hold_on_placement), 408 endpoints
+# under the margin kept that repair in the router's maze routing for 92
+# minutes on one thread, when it was stopped (run R11). There the margin
+# is repaired on placement parasitics, the dirty nets are routed once,
+# and a second round on global-route parasitics takes the endpoints
+# still under zero: 24 and 2 buffers in 150 s, hold +0.8 ps at FF (trial
+# of run R12).
+if {$hold_repair} {
+  if {$hold_on_placement} {
+    estimate_parasitics -placement
+  }
+  route_hold_repair $hold_margin
 }
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $stem.congestion_repair.rpt
+route_slacks "After repair"
 
-estimate_parasitics -global_routing
-puts [format "After repair: setup %.1f ps (SS), hold %.1f ps (SS), %.1f ps (FF)" \
-  [expr {[sta::worst_slack_scene [sta::find_scene SS] max] * 1e12}] \
-  [expr {[sta::worst_slack_scene [sta::find_scene SS] min] * 1e12}] \
-  [expr {[sta::worst_slack_scene [sta::find_scene FF] min] * 1e12}]]
+if {$hold_repair && $hold_on_placement} {
+  global_route -start_incremental
+  route_hold_repair 0
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental
+  route_slacks "After the second hold round"
+}
 
 # ----------------------------------------------------------------------
 # Antennas

@@ -168,3 +168,37 @@ uncovered shape.
 the clock tree stage (C26) printed the figures of P22 and C25 again, and
 the global route (R11) those of R10: -29.8 ps (SS) before repair, hold
 +13.6 ps (SS) and -6.4 ps (FF), no overflow.
+
+8. Hold repair at global route (runs R11 and R12)
+=================================================
+
+The route stage's hold repair of run R11 found 408 endpoints under its
+10 ps margin on global-route parasitics (worst -6.4 ps at FF, tile 5's
+low halo macro's ``addr_in[1]``). After 92 minutes on one thread it had
+printed no further line, and it was stopped. Stacks sampled with gdb
+stood each time in ``FastRouteCore::mazeRouteMSMD``, called through
+``GlobalRouter::updateDirtyRoutes`` from ``EstimateParasitics::
+updateParasitics`` in ``RepairHold::makeHoldDelay``: every hold buffer
+sends its nets through the incremental global router's maze routing.
+
+Two trials of the stage's repair, by hand from the database of run C26
+outside the build folder with four threads:
+
+=====================================================  ============  =============================
+Hold repair                                            Time          After repair (SS / SS / FF)
+=====================================================  ============  =============================
+margin 10 ps on placement parasitics, nets routed      64 s          setup -15.4, hold +11.5,
+once at the end                                                      hold -6.4 ps
+as above, then margin 0 on global-route parasitics     70 s + 80 s   setup -20.9, hold +13.6,
+(2 endpoints: the macro's ``addr_in[1]`` and ``ce_in``)              hold +0.8 ps
+=====================================================  ============  =============================
+
+``route.tcl`` now does the second way where the level's settings set
+``route_hold_on_placement`` (the top's); the tile's stage runs the same
+commands as before. Since ``route.tcl`` is an input of the tile's
+routing stage too, make routes the tile again after this change (about
+two hours with eight threads), though the tile's commands are unchanged.
+Run R12 is the top's routing stage with the new ``route.tcl``, run by
+hand with eight threads on the database of run C26 outside the build
+folder, so as not to wait for that tile route: it printed the second
+trial's figures.

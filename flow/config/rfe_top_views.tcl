@@ -64,6 +64,12 @@ set clock_gate_size      x4
 # the tree: by top_clock_balance.tcl in the clock tree stage, with the
 # allowance above, and by the routing stage at global route.
 set clock_tree_timing_repair 1
+# The routing stage repairs hold to its margin on placement parasitics
+# and then the endpoints under zero on global-route parasitics
+# (route.tcl): on global-route parasitics alone, the repair of 408
+# endpoints ran 92 minutes in the incremental global router and was
+# stopped (run R11).
+set route_hold_on_placement 1
 
 # ----------------------------------------------------------------------
 # Timing ECO
