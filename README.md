@@ -30,8 +30,9 @@ one input-port endpoint, hold by 0.8 ps at FF at one input-port endpoint,
 and clock slew by 36.2 ps at one pin, as listed below. The floorplan of
 commit `978fa86`, which fixes the input stream's data registers beside
 their pins and each tile's block slice beside the tile, is built to the
-global route only (runs P23, C26 and R11) and not yet signed off; the
-open items give its figures. The top's sign-off figures
+global route only from make (runs P23, C26 and R11), and routed by hand
+outside the build folder (R12); it is not yet signed off, and the open
+items give its figures. The top's sign-off figures
 come from runs P17 to S8 and the scripts on them, made on commit
 `4fc0b4b`; the IR figure and the levels check were run again after S8
 with run B13's own sign-off output in place (record
@@ -160,13 +161,16 @@ that name earlier runs come from earlier commits. runs/ records each run.
 - The top on the floorplan of commit `978fa86` (record
   `top_route_sixth.rst`): placement +4.7 ps (P23), clock tree -16.4 ps
   with hold +2.1 ps at FF (C26), global route -29.8 ps at SS before
-  repair and hold -6.4 ps at FF, no overflow (R11). It has not been
-  routed in detail, and the sign-off run S9 on it has not been made.
-  Its hold repair at global route (408 endpoints under the 10 ps margin)
-  ran for over an hour on one thread: the stack, sampled with gdb,
-  stood each time in the global router's maze routing, called from the
-  incremental parasitics update after each hold buffer. Run R10 was lost
-  with its machine at the same step.
+  repair, no overflow. The sign-off run S9 on it has not been made.
+  The route stage's hold repair on global-route parasitics (408
+  endpoints under its 10 ps margin) ran 92 minutes in the incremental
+  global router and was stopped (R11). The stage now repairs the margin
+  on placement parasitics and then the endpoints under zero on
+  global-route parasitics: 150 s, setup -20.9 ps, hold +0.8 ps at FF
+  at global route (R12, run by hand outside the build folder).
+- The change to `flow/route.tcl` makes make route the tile again,
+  though its commands for the tile are unchanged; the tile's figures
+  here are those of run B13 before the change.
 - CI passed 16 of 16 steps on a fresh clone of `44504e1` (`bash .ci/run`
   with an empty HOME, 3,143 s, on seven cores beside a tile route).
 
