@@ -125,6 +125,9 @@ C24  top    clock tree         -16.4     -66.4      2.1        not run   not    
 P22  top    placement          4.7       n/a        n/a        not run   not      7972.2      `top_route_sixth.rst`_
 C25  top    clock tree         -16.4     -66.4      2.1        not run   not      n/a         `top_route_sixth.rst`_
 R10  top    global route       -29.8     n/a        -6.4       n/a       not      n/a         `top_route_sixth.rst`_
+P23  top    placement          4.7       0.0        10.9       not run   not      7972.2      `top_route_sixth.rst`_
+C26  top    clock tree         -16.4     -66.4      2.1        not run   not      n/a         `top_route_sixth.rst`_
+R11  top    global route       -29.8     n/a        -6.4       0         not      n/a         `top_route_sixth.rst`_
 ===  =====  =================  ========  =========  =========  ========  =======  ==========  ============================
 
 2. Cell counts
