@@ -128,7 +128,11 @@ R10  top    global route       -29.8     n/a        -6.4       n/a       not    
 P23  top    placement          4.7       0.0        10.9       not run   not      7972.2      `top_route_sixth.rst`_
 C26  top    clock tree         -16.4     -66.4      2.1        not run   not      n/a         `top_route_sixth.rst`_
 R11  top    global route       -29.8     n/a        -6.4       0         not      n/a         `top_route_sixth.rst`_
+R12  top    detailed route *   -20.9     n/a        0.8        0         n/a      n/a         `top_route_sixth.rst`_
 ===  =====  =================  ========  =========  =========  ========  =======  ==========  ============================
+
+Run R12 (marked \*) was still in detailed routing when this table was
+last written; its slack is at global route after the stage's repair.
 
 2. Cell counts
 ==============

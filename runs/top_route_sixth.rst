@@ -202,3 +202,20 @@ Run R12 is the top's routing stage with the new ``route.tcl``, run by
 hand with eight threads on the database of run C26 outside the build
 folder, so as not to wait for that tile route: it printed the second
 trial's figures.
+
+9. State at the end of this pass
+================================
+
+Run R12's detailed route started at 23:01 with eight threads (31 GB in
+use at its first optimization iteration). Its first pass ended with
+13,902 violations after the 0th optimization iteration, and it was
+still in its 1st optimization iteration when this record was last
+written, about 75 minutes in; run R8's detailed route took about 65
+minutes. The global router reported no overflow on its first route;
+the incremental routes after the repairs print no overflow table.
+
+Not made on this floorplan: the route's end, the ECO (E8), fill and GDS,
+the sign-off run S9, and the project's scripts on the top (skew across
+levels, flat timing, SLVT share, power, IR sum, scan shift, GDS cover
+and the layout picture). The top's figures in the README remain those
+of run S8.
