@@ -30,10 +30,11 @@ one input-port endpoint, hold by 0.8 ps at FF at one input-port endpoint,
 and clock slew by 36.2 ps at one pin, as listed below. The floorplan of
 commit `978fa86`, which fixes the input stream's data registers beside
 their pins and each tile's block slice beside the tile, is built to the
-global route only from make (runs P23, C26 and R11), and routed by hand
-outside the build folder (R12); it is not yet signed off, and the open
-items give its figures. The top's sign-off figures
-come from runs P17 to S8 and the scripts on them, made on commit
+global route only from make (runs P23, C26 and R11); its detailed route
+by hand outside the build folder (R12, with the route stage of commit
+`9d331ce`) had not ended at this file's last update. It is not signed
+off, and the open items give its figures. The top's sign-off figures
+below, on the floorplan before it, come from runs P17 to S8 and the scripts on them, made on commit
 `4fc0b4b`; the IR figure and the levels check were run again after S8
 with run B13's own sign-off output in place (record
 `top_route_fifth.rst`, section 5). The tile's figures come from run B13,
