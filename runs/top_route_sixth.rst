@@ -209,9 +209,9 @@ trial's figures.
 Run R12's detailed route started at 23:01 with eight threads (31 GB in
 use at its first optimization iteration). Its first pass ended with
 13,902 violations after the 0th optimization iteration, and it was
-still in its 1st optimization iteration when this record was last
-written, about 75 minutes in; run R8's detailed route took about 65
-minutes. The global router reported no overflow on its first route;
+at 1 violation at 01:23, about 140 minutes in, when this record was
+last written; run R8's detailed route took about 65 minutes. Its end
+is not recorded here. The global router reported no overflow on its first route;
 the incremental routes after the repairs print no overflow table.
 
 Not made on this floorplan: the route's end, the ECO (E8), fill and GDS,

@@ -169,8 +169,8 @@ that name earlier runs come from earlier commits. runs/ records each run.
   on placement parasitics and then the endpoints under zero on
   global-route parasitics: 150 s, setup -20.9 ps, hold +0.8 ps at FF
   at global route (R12, run by hand outside the build folder). R12's
-  detailed route had not ended at the last update of this file (13,902
-  violations after its first optimization pass); the ECO, GDS, sign-off
+  detailed route had not ended at the last update of this file (1
+  violation left after about 140 minutes); the ECO, GDS, sign-off
   run and the project's scripts on this floorplan have not been run.
 - The change to `flow/route.tcl` makes make route the tile again,
   though its commands for the tile are unchanged; the tile's figures
