@@ -100,8 +100,29 @@ puts "Ungated registers taken back from gate roots: $returned"
 # register: tile 7's halo_wr_ready register and its low halo macro, 25 and
 # 60 um from the gate copy that drove them with no buffer between, reached
 # 96.2 ps of clock slew at TT against 60 ps (run S8).
+# An SRAM's clock pin (25 fF) stands at the corner of the macro that
+# faces the spine. On the tree's leaves, 35 to 45 um from their buffers,
+# the halo macros' clock pins read 72 to 77 ps of slew at TT on placement
+# parasitics after the clock tree stage of run C27, and a register on the
+# same leaf 74 ps. Each SRAM clock pin further than macro_clock_reach um
+# from its leaf's driver gets a buffer of its own beside the pin.
+proc cb_beside_pin {inst pin_iterm} {
+  # Places inst next to a hard block's clock pin, on the spine's side
+  global spine
+  lassign [$pin_iterm getAvgXY] found x y
+  set width [[$inst getMaster] getWidth]
+  if {[microns $x] < $spine} {
+    set px [expr {$x + [dbu 1.0]}]
+  } else {
+    set px [expr {$x - [dbu 1.0] - $width}]
+  }
+  $inst setLocation $px [expr {$y - [[$inst getMaster] getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+}
+
 set far_buffers 0
 set far_registers 0
+set macro_buffers 0
 if {[info exists clock_leaf_reach]} {
   set reach [dbu $clock_leaf_reach]
   set far_master [ct_master $clock_trunk_cell]
@@ -119,14 +140,30 @@ if {[info exists clock_leaf_reach]} {
     }
     lassign [$driver getAvgXY] found dx dy
     set far {}
+    set own {}
     foreach load [$net getITerms] {
-      if {![ct_is_register $load] && [[[$load getInst] getMaster] getName] ni $macros} {
+      set is_macro [expr {[[[$load getInst] getMaster] getName] in $macros}]
+      if {![ct_is_register $load] && !$is_macro} {
         continue
       }
       lassign [$load getAvgXY] found x y
-      if {abs($x - $dx) + abs($y - $dy) > $reach} {
+      set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+      if {$is_macro && [info exists macro_clock_reach] && $distance > [dbu $macro_clock_reach]} {
+        lappend own $load
+      } elseif {$distance > $reach} {
         lappend far $load
       }
+    }
+    foreach load $own {
+      set name ctree_macro_$macro_buffers
+      set out [ct_buffer $name $far_master [microns $dx] [microns $dy] $net]
+      cb_beside_pin [$block findInst $name] $load
+      puts [format "  %s/%s from %s, %.1f um away, on a buffer of its own" \
+        [[$load getInst] getName] [[$load getMTerm] getName] [$net getName] \
+        [microns [expr {abs([lindex [$load getAvgXY] 1] - $dx) + abs([lindex [$load getAvgXY] 2] - $dy)}]]]
+      $load disconnect
+      $load connect $out
+      incr macro_buffers
     }
     if {[llength $far] == 0} {
       continue
@@ -153,6 +190,7 @@ if {[info exists clock_leaf_reach]} {
   }
 }
 puts "Registers moved to a buffer of their own: $far_registers behind $far_buffers buffers"
+puts "SRAM clock pins on a buffer of their own: $macro_buffers"
 
 # ----------------------------------------------------------------------
 # 2. Tile trees
@@ -160,20 +198,6 @@ puts "Registers moved to a buffer of their own: $far_registers behind $far_buffe
 # Pads of the tiles: clock -> {pin_name tile_pin_name ...}
 set cb_tile_pads [dict create]
 set cb_row_step 1.0
-
-proc cb_beside_pin {inst pin_iterm} {
-  # Places inst next to a hard block's clock pin, on the spine's side
-  global spine
-  lassign [$pin_iterm getAvgXY] found x y
-  set width [[$inst getMaster] getWidth]
-  if {[microns $x] < $spine} {
-    set px [expr {$x + [dbu 1.0]}]
-  } else {
-    set px [expr {$x - [dbu 1.0] - $width}]
-  }
-  $inst setLocation $px [expr {$y - [[$inst getMaster] getHeight] / 2}]
-  $inst setPlacementStatus PLACED
-}
 
 foreach clock [dict keys $clock_bands] {
   # The pads of this clock's tiles and their rows

@@ -57,6 +57,10 @@ set reset_hold_margin 30
 # slew at TT at registers 50 um from its buffer (run S7).
 set clock_leaf_reach     45.0
 
+# SRAM clock pins further than this (um, Manhattan) from their leaf's
+# driver get a buffer of their own beside the pin (top_clock_balance.tcl).
+set macro_clock_reach    10.0
+
 # Clock gates at ICGx4 (run C4)
 set clock_gate_size      x4
 
