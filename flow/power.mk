@@ -125,13 +125,17 @@ power-tile: $(PS)/tile.power
 # gate-level activity here. The tiles run as RTL, which has the same ports
 # and cycles as their netlist. Eight tile netlists with tracing took 15 GB
 # and ended in an internal fault of Verilator after 35 minutes.
-TOP_MODELS := $(CELL_MODELS) $(RAM_MODELS) $(TILE_RTL) $(TOP_POWER_NETLIST)
+# The netlist is named on the command line only; its stamp is the
+# prerequisite, so that the simulation never starts a flow stage (a make
+# of power-top once started the tile's routing stage through it).
+TOP_MODEL_SOURCES := $(CELL_MODELS) $(RAM_MODELS) $(TILE_RTL)
+TOP_MODELS        := $(TOP_MODEL_SOURCES) $(TOP_POWER_NETLIST)
 
-$(PS)/top_sim/sim: $(PS)/top_netlist.stamp $(TOP_MODELS) $(TOP_BENCH)
+$(PS)/top_sim/sim: $(PS)/top_netlist.stamp $(TOP_MODEL_SOURCES) $(TOP_BENCH)
 	@mkdir -p $(@D)
 	$(call run_logged,verilator,$(VERILATE) --Mdir $(@D) --top-module rfe_top_power_tb $(TOP_MODELS) $(TOP_BENCH))
 
-$(PS)/video_sim/sim: $(PS)/top_netlist.stamp $(TOP_MODELS) $(VIDEO_BENCH)
+$(PS)/video_sim/sim: $(PS)/top_netlist.stamp $(TOP_MODEL_SOURCES) $(VIDEO_BENCH)
 	@mkdir -p $(@D)
 	$(call run_logged,verilator,$(VERILATE) --Mdir $(@D) --top-module rfe_top_video_tb $(TOP_MODELS) $(VIDEO_BENCH))
 
