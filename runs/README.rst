@@ -129,10 +129,19 @@ P23  top    placement          4.7       0.0        10.9       not run   not    
 C26  top    clock tree         -16.4     -66.4      2.1        not run   not      n/a         `top_route_sixth.rst`_
 R11  top    global route       -29.8     n/a        -6.4       0         not      n/a         `top_route_sixth.rst`_
 R12  top    detailed route *   -20.9     n/a        0.8        0         n/a      n/a         `top_route_sixth.rst`_
+C27  top    clock tree         -16.4     -66.4      2.1        not run   not      n/a         `top_route_sixth.rst`_
+R13  top    detailed route     -40.0     -208.3     -4.9       0         1        n/a         `top_route_sixth.rst`_
+E8   top    ECO                -21.8     -30.8      1.7        n/a       n/a      n/a         `top_route_sixth.rst`_
+S9   top    sign-off           -17.5     -22.1      -1.1       0         0        9618.2      `top_route_sixth.rst`_
+C28  top    clock tree         -16.4     -66.4      2.1        not run   not      n/a         `top_macro_clock.rst`_
+R14  top    global route       -21.2     n/a        3.1        0         not      n/a         `top_macro_clock.rst`_
 ===  =====  =================  ========  =========  =========  ========  =======  ==========  ============================
 
-Run R12 (marked \*) was still in detailed routing when this table was
-last written; its slack is at global route after the stage's repair.
+Run R12 (marked \*) was ended by a machine stop in its detailed route,
+at 1 violation in its 11th iteration; its slack is at global route after
+the stage's repair. Run R13 repeated it through make to the end. Run R14
+was stopped when its detailed route began; its slack is after the
+stage's two hold rounds at global route.
 
 2. Cell counts
 ==============
@@ -203,6 +212,7 @@ the top, which have an asynchronous reset and no scan twin.
 .. _tile_clock_balance.rst: tile_clock_balance.rst
 .. _top_route_fifth.rst: top_route_fifth.rst
 .. _top_route_sixth.rst: top_route_sixth.rst
+.. _top_macro_clock.rst: top_macro_clock.rst
 
 4. Early sign-off
 =================

@@ -219,3 +219,156 @@ the sign-off run S9, and the project's scripts on the top (skew across
 levels, flat timing, SLVT share, power, IR sum, scan shift, GDS cover
 and the layout picture). The top's figures in the README remain those
 of run S8.
+
+10. Runs C27 to E8
+==================
+
+In a new pass the build folder held the tile of run B13 (rebuilt with
+eight threads) and the top's stages up to run C26. Since the change to
+``route.tcl`` is an input of the tile's routing stage, make would have
+routed the tile again first (about two hours), and a tile route and a
+top route do not fit side by side in 48 GB. The top was therefore built
+with the tile's views and GDS held as they were::
+
+   make THREADS=8 -o build/tile/9_final.lef -o build/tile/9_final_SS.lib \
+        -o build/tile/9_final_TT.lib -o build/tile/9_final_FF.lib \
+        -o build/tile/9_final.gds top-final
+
+The tile's views and GDS are those of run B13 as rebuilt on commit
+``44504e1``, with the route stage before commit ``9d331ce``; the tile's
+routing stage has not been run with the new ``route.tcl``.
+
+The clock tree stage ran again (C27), since the top's view settings
+gained ``route_hold_on_placement``, and printed run C26's figures:
+-16.4 ps (TNS -66.4 ps), hold +14.6 ps (SS) and +2.1 ps (FF), in 985 s.
+The routing stage (R13) printed run R12's figures at global route and
+after both hold rounds (setup -20.9 ps, hold +13.6 ps at SS and +0.8 ps
+at FF). The global route had no overflow (M3 41.4%, M5 39.5% at most).
+Its detailed route followed R12's: 13,902 violations after the 0th
+iteration (47 minutes), 1,332 after the 1st (57 minutes), 489, 19, and
+1 from the 7th iteration on. That one violation stood through the
+stubborn-tile and guide iterations to the router's end:
+
+.. code-block:: text
+
+   violation type: Metal Spacing
+       srcs: net:g_tile5.u_clock_gate.u_icg_b2r_gclk net:VSS
+       bbox = (128.7390, 211.6890) - (128.8290, 211.7160) on Layer M2
+
+The stage took 10,856 s (3.0 hours) at 32.7 GB on eight threads, of
+which about 2.7 hours in detailed routing. On extracted parasitics the
+routed top read setup -40.0 ps (TNS -208.3 ps) at SS, hold +1.9 ps (SS)
+and -4.9 ps (FF).
+
+The worst setup path of the routed database (``make top-reports``,
+``8_route_SS``) runs from ``m_axis_tready[3]`` through the port buffer,
+three hold buffers that the route stage added and two gates to the
+enable of one of the output stream's gate copies (``_60557__b7r``). The
+port's input delay counts from the registers' mean clock arrival
+(806.7 ps at SS), and the gate copy's clock pin is reached 198 ps
+earlier (608.5 ps), as a gate stands ahead of its leaves.
+
+The ECO (E8) swapped 416 cells in three rounds, in 144 s: setup
+-21.8 ps (TNS -30.8 ps), hold +9.3 ps (SS) and +1.7 ps (FF). Three
+drivers stayed over the flow's 220 ps slew limit with no faster
+flavour (``place22704``, ``place22700``, ``place21351``). The final
+stage (fill, GDS, SPEF) took 358 s.
+
+11. Sign-off (run S9)
+=====================
+
+``signoff run signoff/rfe_top.toml -j 8`` ran on the routed top of run
+E8, with the tile's own sign-off output of the rebuilt run B13 in
+``build/signoff/rfe_tile``.
+
+It took 100 minutes, of which the DRC deck 5,996 s on 355 of the die's
+1,775 windows. The run read the pending list of run S8, so its slack and
+clocks items stood open under rows whose figures were S8's; the list now
+gives S9's figures and a row for record.
+
+.. code-block:: text
+
+   SIGNOFF FAIL rfe_top (not signed off): 27 passed; failed: record;
+   open: slack, clocks; not applicable: frozen, antenna, rebuilt, faults
+
+- slack: func setup -17.5 ps at SS at 2 of 26,050 endpoints (22.1 ps in
+  all), ``m_axis_tready[2]`` to the enable of the output stream's gate
+  copy ``_60569__b7r``, the path of section 10. Hold -1.1 ps at FF at 9
+  endpoints (5.7 ps in all) in both modes, ``s_axis_tdata[183]`` to
+  ``u_splitter.spare[219]``: a port path into the input slice's spare
+  entry, whose registers now stand beside their pins. Run S8 read
+  -33.6 ps and -0.8 ps.
+- clocks: clock slew 84.7 ps at TT at ``g_tile[3].ram_ce``, 1 of 11,715
+  clock pins over 60 ps, in both modes. The register shares its leaf with
+  tile 3's high halo macro, 37.7 um from the leaf's buffer (record
+  ``top_macro_clock.rst``: 74.1 ps there on placement parasitics).
+  Port skew 52.7 ps against 50 ps at ``u_splitter.head[84]``, 1 of 1,579
+  port registers: its clock arrives at 698.8 ps against the port
+  registers' mean of 751.5 ps at SS.
+- record failed on eight figures against ``runs/signoff.csv``, which
+  still holds the top's figures of an early run (setup -769.7 ps, cell
+  area 8,155.1 um2 against 9,618.2 um2 now). No whole run has been made
+  with ``--record`` since; the item now stands in ``signoff/pending``.
+- ir passed at 1.834% (12.8 mV) against 2.0%, with the tiles' power;
+  power 232.2 mW at TT on the workload, of which 213.7 mW in the macros
+  and tiles. ``make ir-sum``: tile 0.341%, top 1.834%, sum 2.175%
+  against 2.4%.
+- drc passed with no judged marker on its 355 sampled windows (169,331
+  markers in 18 rules that stock blocks break too are not judged), and
+  routing passed. Neither named the router's M2 spacing violation of
+  section 10; whether a sampled window covers its place was not read.
+- size (36,872 cells), design, structure, crossings, bench (15 of 15,
+  bench_block_cycles 19.42), placement, gatesim, coverage (96.97% lines,
+  96.53% branches), equiv, grid, mutants (29 of 30, 17 of 20, the four
+  survivors of run S8), rtl, electrical, parasitics, corners, lvs,
+  exceptions, constrained, sdc, macros, levels and goals passed.
+
+12. Project scripts on runs B13 and S9
+======================================
+
+Each ran through make with the tile's views held as in section 10; the
+power rules were run on commit ``1ab067e``, which only changes their
+prerequisites.
+
+============================  ==============================================================
+Script                        Result
+============================  ==============================================================
+``make top-skew``             SKEW FAIL: top registers within 133.4 ps (core_clk) and
+                              128.9 ps (ring_clk) at SS against 100 ps, the same across
+                              levels; 87.0 ps and 59.9 ps at FF (71.8 ps for ring_clk
+                              across levels). Of 11,331 core_clk registers, 98% arrive
+                              within 759.7 to 828.5 ps; tile 5's output stream registers
+                              stand earliest (744.4 ps) and one of tile 7's latest
+                              (877.8 ps). On ring_clk eight ``ring_data`` registers and
+                              the ring reset synchronizer arrive at 445 ps, against a
+                              median of 568 ps. The tile's own spread stays 62.1 ps.
+``make flat-timing``          FLAT TIMING FAIL: setup -37.3 ps at SS, ``m_axis_tready[2]``
+                              to ``_60569__b7r``; across the tile's edge -21.0 ps, from
+                              ``g_tile[3].slice_busy`` to tile 3's ``u_parser.head_data``;
+                              hold +9.3 ps (SS) and +0.6 ps (FF); 826 s and 854 s
+``make slvt-share``           8.89% of 514,601 standard cells (top 9.78%, tile 8.76%)
+``make scan-sim-top``         84 chains pass, 2,174 cycles
+``make gds-cover-top``        every wire and via shape of the database is in its GDS
+``make power-top``            full load 215.523 mW (top's own cells 46.004 mW, one tile
+                              21.190 mW); 4K video on two tiles 29.833 mW, 13.84% of full
+                              load (limit 18%): POWER PASS
+``make picture-top``          ``doc/images/top_routed.png``
+============================  ==============================================================
+
+A first ``make power-top`` started the tile's routing stage, because the
+top's simulation rules named the top's netlist as a prerequisite and
+make followed it to the stages; it was stopped within a minute, before
+it wrote anything but its log, and the rules now take the netlist's
+stamp only (commit ``1ab067e``).
+
+13. Not done
+============
+
+- The tile's routing stage with the new ``route.tcl``.
+- The SRAM clock buffer of commit ``181d138`` past global route (record
+  ``top_macro_clock.rst``); it addresses the clock slew miss of S9.
+- No flow change for the top's skew, the port skew of the input slice,
+  the ready port path into the output stream's gate copies, the hold
+  misses into the input slice's spare entry, or the slow detailed route.
+  Each is described in sections 10 to 12 from the reports; none was
+  tried.
