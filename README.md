@@ -150,10 +150,9 @@ from earlier commits. runs/ records each run.
   its figure and cause.
   - Setup misses by 17.5 ps at SS at two endpoints: `m_axis_tready[2]`
     and `[1]` (-4.6 ps) into the enables of the output stream's gate
-    copies. The
-    port's delay counts from the registers' mean clock arrival, and a
-    gate copy is clocked about 200 ps earlier. The ECO's own timing read
-    -21.8 ps (run E8).
+    copies. The port's delay counts from the registers' mean clock
+    arrival, and a gate copy is clocked about 200 ps earlier. The ECO's
+    own timing read -21.8 ps (run E8).
   - Hold misses by 1.1 ps at FF at nine input-port endpoints into the
     input slice's spare entry, in both modes.
   - Clock slew reaches 84.7 ps at one pin, `g_tile[3].ram_ce`, on the
@@ -177,9 +176,10 @@ from earlier commits. runs/ records each run.
   block slice flag `slice_busy` into the tile's parser, which the top's
   run with the tile's views does not see. Hold +9.3 ps (SS) and +0.6 ps
   (FF).
-- Detailed routing of the top takes 2.7 hours on eight threads (R13),
-  against about an hour on the floorplan before (R8), with no
-  global-route overflow; the cause has not been found. One M2 spacing
+- The top's routing stage takes 3.0 hours on eight threads (R13), 2.7 of
+  them in detailed routing, against 76 minutes for the stage on the
+  floorplan before (R8), with no global-route overflow; the cause has
+  not been found. One M2 spacing
   violation between a gate copy's clock net and VSS stood through the
   router's last iterations.
 - The tile's routing stage has not been run again since the route stage
@@ -193,10 +193,11 @@ from earlier commits. runs/ records each run.
 - The top workload is run at 600 bits a block on 32-block stripes. At
   exactly 640 bits the link itself needs 20.04 cycles a received block
   (specification, section 6.2).
-- CI passed 16 of 16 steps on a fresh clone of `491d971` (`bash .ci/run`
-  with an empty HOME, 2,874 s, on seven cores beside the top's route).
-  Later commits change the flow's clock tree stage, the power rules and
-  the documents, none of which a CI step runs.
+- CI passed 16 of 16 steps on a fresh clone of `b24cc82` (`bash .ci/run`
+  with an empty HOME, 2,615 s, on seven cores beside the top's power
+  runs), and on `491d971` before it (2,874 s). The commits after
+  `b24cc82` change only the documents and add the record row to
+  `signoff/pending`; CI was not run on them.
 
 ## Layout of the repository
 
