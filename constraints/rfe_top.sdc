@@ -99,7 +99,18 @@ set_output_delay {*}$core_outside -max $port_delay         $stream_ready
 set_output_delay {*}$core_outside -min 0                   $stream_ready
 set_output_delay {*}$core_outside -max $port_delay         $output_streams
 set_output_delay {*}$core_outside -min 0                   $output_streams
-set_input_delay  {*}$core_outside -max $port_delay         $output_ready
+# The flow's stages time the ready port with a margin of their own,
+# which its settings give as flow_ready_margin_ps: the port reaches the
+# enables of the output streams' gate copies, whose clock comes about
+# 200 ps ahead of the registers' mean that the port's delay counts from,
+# and those paths lost 27 to 50 ps from the clock tree stage's estimates
+# to the routed database (runs C27, R13, E8, S9). Sign-off reads this
+# file without that setting and holds the budget above.
+set ready_delay $port_delay
+if {[info exists ::flow_ready_margin_ps] && $mode eq "func"} {
+  set ready_delay [expr {$port_delay + $::flow_ready_margin_ps}]
+}
+set_input_delay  {*}$core_outside -max $ready_delay        $output_ready
 set_input_delay  {*}$core_outside -min 0                   $output_ready
 
 # ----------------------------------------------------------------------

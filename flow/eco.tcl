@@ -46,7 +46,8 @@ set stem  [file rootname $::env(RFE_OUT)]
 # A swap needs this much setup slack on the cell's output (ps, the
 # Liberty unit), and hold is repaired up to hold_margin (ps).
 set setup_reserve [expr {[info exists ::env(RFE_ECO_SETUP_RESERVE)] ? $::env(RFE_ECO_SETUP_RESERVE) : 15}]
-set hold_margin   [expr {[info exists ::env(RFE_ECO_HOLD_MARGIN)]   ? $::env(RFE_ECO_HOLD_MARGIN)   : 2}]
+set hold_margin   [expr {[info exists ::env(RFE_ECO_HOLD_MARGIN)] ? $::env(RFE_ECO_HOLD_MARGIN)
+  : [info exists eco_hold_margin] ? $eco_hold_margin : 2}]
 set max_rounds    [expr {[info exists eco_max_rounds] ? $eco_max_rounds : 20}]
 
 # ----------------------------------------------------------------------

@@ -15,10 +15,13 @@
 #      clock has the same mean arrival T at SS and every tile's clock pin
 #      arrives block_clock_latency_ps ahead of T (the tile's own mean
 #      insertion delay to its port registers);
+#   3b. puts registers that arrive more than clock_trim_ps ahead of their
+#      clock's mean behind a run of pad buffers;
 #   4. repairs the nets of the gate copies' enables and test enables.
 #
 # Settings read: block_clock_latency_ps, clock_pad_cell,
-# clock_pad_step_ps, clock_pad_passes.
+# clock_pad_step_ps, clock_pad_passes, clock_leaf_reach,
+# macro_clock_reach, clock_trim_ps.
 
 # ----------------------------------------------------------------------
 # 1. Ungated registers back on their band's tree
@@ -177,7 +180,21 @@ if {[info exists clock_leaf_reach]} {
     }
     set mx [microns [expr {round(($dx + $sx / [llength $far]) / 2.0)}]]
     set my [microns [expr {round(($dy + $sy / [llength $far]) / 2.0)}]]
-    set out [ct_buffer ctree_far_$far_buffers $far_master $mx $my $net]
+    # Hung on the leaf net, the buffer added a stage: on routed clocks
+    # three of tile 7's output stream registers, 55 um above their leaf's
+    # buffer, arrived 43 to 74 ps behind the registers' mean at SS (run
+    # S9), and the ready port's hold repair to them slowed its setup path
+    # into the gate copies. Where the leaf's driver is a buffer, the far
+    # registers' buffer takes that buffer's place in the tree, on its
+    # input net. Behind a gate copy it stays on the gated net.
+    set parent $net
+    if {[string match BUF* $driver_master]} {
+      set driver_input [[[$driver getInst] findITerm A] getNet]
+      if {$driver_input ne "NULL" && [$driver_input getSigType] eq "CLOCK"} {
+        set parent $driver_input
+      }
+    }
+    set out [ct_buffer ctree_far_$far_buffers $far_master $mx $my $parent]
     foreach load $far {
       puts [format "  %s/%s from %s, %.1f um away" [[$load getInst] getName] \
         [[$load getMTerm] getName] [$net getName] \
@@ -556,6 +573,98 @@ foreach clock [dict keys $clock_bands] {
       $pin [cb_arrival $pin] [expr {$mean - [cb_arrival $pin]}] [dict get $block_clock_latency_ps $clock]]
   }
 }
+
+# ----------------------------------------------------------------------
+# 3b. Early registers
+# ----------------------------------------------------------------------
+# The pads balance the roots' means, not single registers. After the
+# clock tree stage of run C27, on placement parasitics at SS, ten
+# ring_clk registers (the ring reset synchronizer and eight ring_data
+# flops at the die's south edge) hung on a copy of their band root's
+# buffer and arrived 107 ps ahead of their clock's mean, and the input
+# slice's u_splitter.head[84] hung on an upper net of its gate copy's
+# tree, 62 ps ahead; on routed clocks they set the top's skew (128.9 ps
+# on ring_clk) and the port skew miss at head[84] (run S9). Registers
+# that arrive more than clock_trim_ps ahead of their clock's register
+# mean get, for each net that drives them, a run of pad buffers between
+# that net and them; the run's last buffer is the trunk cell where it
+# drives more than two registers. Two passes, the first rounding down.
+set trimmed_registers 0
+set trim_buffers 0
+if {[info exists clock_trim_ps]} {
+  set trim_pad [ct_master $clock_pad_cell]
+  for {set pass 1} {$pass <= 2} {incr pass} {
+    estimate_parasitics -placement
+    set by_clock [dict create]
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK"} {
+        continue
+      }
+      foreach load [$net getITerms] {
+        if {![ct_is_register $load]} {
+          continue
+        }
+        set name [cb_pin_name $load]
+        set clocks [get_property [get_pins $name] clocks]
+        if {[llength $clocks] != 1} {
+          continue
+        }
+        dict lappend by_clock [get_name $clocks] [list $load [cb_arrival $name]]
+      }
+    }
+    set groups [dict create]
+    dict for {clock entries} $by_clock {
+      set sum 0.0
+      foreach entry $entries {
+        set sum [expr {$sum + [lindex $entry 1]}]
+      }
+      set mean [expr {$sum / [llength $entries]}]
+      foreach entry $entries {
+        lassign $entry load arrival
+        if {$arrival < $mean - $clock_trim_ps} {
+          dict lappend groups [[$load getNet] getName] [list $load [expr {$mean - $arrival}]]
+        }
+      }
+    }
+    set pass_registers 0
+    dict for {net_name entries} $groups {
+      set want 0.0
+      foreach entry $entries {
+        set want [expr {$want + [lindex $entry 1]}]
+      }
+      set want [expr {$want / [llength $entries]}]
+      set count [expr {$pass == 1 ? int(floor($want / $pad_step)) : int(round($want / $pad_step))}]
+      if {$count < 1} {
+        continue
+      }
+      set net [$block findNet $net_name]
+      lassign [[[$net getFirstOutput] getInst] getLocation] x y
+      for {set i 1} {$i <= $count} {incr i} {
+        set master $trim_pad
+        if {$i == $count && [llength $entries] > 2} {
+          set master $trunk_master
+        }
+        set name ctrim_$trim_buffers
+        incr trim_buffers
+        set net [ct_buffer $name $master [microns $x] [microns $y] $net]
+      }
+      foreach entry $entries {
+        set load [lindex $entry 0]
+        $load disconnect
+        $load connect $net
+      }
+      puts [format "  %d registers on %s, %.1f ps early: %d buffers (%s first)" \
+        [llength $entries] $net_name $want $count [cb_pin_name [lindex $entries 0 0]]]
+      incr pass_registers [llength $entries]
+    }
+    puts "Trim pass $pass: $pass_registers registers more than $clock_trim_ps ps ahead of their clock's mean"
+    incr trimmed_registers $pass_registers
+    global_connect
+    detailed_placement
+  }
+  estimate_parasitics -placement
+}
+puts "Early registers behind a run of their own: $trimmed_registers, $trim_buffers buffers"
 
 # ----------------------------------------------------------------------
 # 4. Enables and test enables of the gate copies

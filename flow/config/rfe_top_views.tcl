@@ -61,6 +61,16 @@ set clock_leaf_reach     45.0
 # driver get a buffer of their own beside the pin (top_clock_balance.tcl).
 set macro_clock_reach    10.0
 
+# Margin of the flow's stages on the ready port's input delay (ps,
+# constraints/rfe_top.sdc); sign-off holds the budget without it.
+set flow_ready_margin_ps 40
+
+# Registers that arrive more than this (ps, SS, placement parasitics)
+# ahead of their clock's register mean get a run of pad buffers of their
+# own (top_clock_balance.tcl). The registers of run C27 lay within 20 ps
+# of the mean below it but for eleven, 62 and 107 ps early.
+set clock_trim_ps        30.0
+
 # Clock gates at ICGx4 (run C4)
 set clock_gate_size      x4
 
@@ -81,3 +91,8 @@ set route_hold_on_placement 1
 # Threshold swaps cannot mend hold misses of the first tree's 400 ps of
 # skew, so the first pass gives the ECO three rounds only.
 set eco_max_rounds 3
+
+# Hold margin of the ECO's swaps (ps). The ECO's own timing read hold
+# +1.7 ps at FF where the sign-off read -1.1 ps at the input slice's
+# spare entry (runs E8 and S9).
+set eco_hold_margin 6
