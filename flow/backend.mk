@@ -30,7 +30,7 @@ $(T)/7_cts.stamp: $(T)/6_stitch.odb flow/cts.tcl flow/tile_clock_balance.tcl $(C
 $(T)/7_cts.odb: $(T)/7_cts.stamp
 	$(call run_logged,openroad,$(TILE_ENV) RFE_IN=$(T)/6_stitch.odb RFE_OUT=$@ $(STAGE_TIME) $(OPENROAD) flow/cts.tcl)
 
-$(T)/8_route.stamp: $(T)/7_cts.odb flow/route.tcl $(COMMON) $(TILE_SETTINGS) constraints/rfe_tile.sdc FORCE
+$(T)/8_route.stamp: $(T)/7_cts.odb flow/route.tcl flow/enable_paths.tcl $(COMMON) $(TILE_SETTINGS) constraints/rfe_tile.sdc FORCE
 	$(content_stamp)
 $(T)/8_route.odb: $(T)/8_route.stamp
 	$(call run_logged,openroad,$(TILE_ENV) RFE_IN=$(T)/7_cts.odb RFE_OUT=$@ $(STAGE_TIME) $(OPENROAD) flow/route.tcl)
@@ -103,12 +103,12 @@ $(P)/6_stitch.stamp: $(P)/5_place.odb flow/stitch.tcl flow/stitch_chains.py $(CO
 $(P)/6_stitch.odb: $(P)/6_stitch.stamp
 	$(call run_logged,openroad,$(TOP_ENV) RFE_IN=$(P)/5_place.odb RFE_OUT=$@ $(STAGE_TIME) $(OPENROAD) flow/stitch.tcl)
 
-$(P)/7_cts.stamp: $(P)/6_stitch.odb $(TILE_FINAL_VIEWS) flow/cts.tcl flow/top_clock_tree.tcl flow/top_clock_balance.tcl $(COMMON) $(TOP_SETTINGS) $(TOP_VIEW_SETTINGS) constraints/rfe_top.sdc FORCE
+$(P)/7_cts.stamp: $(P)/6_stitch.odb $(TILE_FINAL_VIEWS) flow/cts.tcl flow/top_clock_tree.tcl flow/top_clock_balance.tcl flow/enable_paths.tcl $(COMMON) $(TOP_SETTINGS) $(TOP_VIEW_SETTINGS) constraints/rfe_top.sdc FORCE
 	$(content_stamp)
 $(P)/7_cts.odb: $(P)/7_cts.stamp
 	$(call run_logged,openroad,$(TOP_FINAL_ENV) RFE_IN=$(P)/6_stitch.odb RFE_OUT=$@ $(STAGE_TIME) $(OPENROAD) flow/cts.tcl)
 
-$(P)/8_route.stamp: $(P)/7_cts.odb flow/route.tcl $(COMMON) $(TOP_SETTINGS) $(TOP_VIEW_SETTINGS) constraints/rfe_top.sdc FORCE
+$(P)/8_route.stamp: $(P)/7_cts.odb flow/route.tcl flow/enable_paths.tcl $(COMMON) $(TOP_SETTINGS) $(TOP_VIEW_SETTINGS) constraints/rfe_top.sdc FORCE
 	$(content_stamp)
 $(P)/8_route.odb: $(P)/8_route.stamp
 	$(call run_logged,openroad,$(TOP_FINAL_ENV) RFE_IN=$(P)/7_cts.odb RFE_OUT=$@ $(STAGE_TIME) $(OPENROAD) flow/route.tcl)

@@ -66,10 +66,22 @@ set hold_margin [expr {[info exists ::env(RFE_HOLD_MARGIN)] ? $::env(RFE_HOLD_MA
 
 # Hold repair with scan_en freed for the shift paths into SI, with its
 # own fanout to the SE pins left out, as in the clock tree stage.
+# Where the settings ask for it (hold_keep_enable_paths), the nets from
+# input ports to the clock gates' enables are kept from the repair
+# (enable_paths.tcl).
+source flow/enable_paths.tcl
 proc route_hold_repair {margin} {
+  global hold_keep_enable_paths
   unset_case_analysis [get_ports scan_en]
   set_false_path -hold -from [get_ports scan_en]
+  set kept {}
+  if {[info exists hold_keep_enable_paths] && $hold_keep_enable_paths} {
+    set kept [enable_path_nets]
+    puts "Nets from input ports to clock gate enables, kept from hold repair: [llength $kept]"
+  }
+  enable_paths_keep $kept 1
   repair_timing -hold -hold_margin $margin -allow_setup_violations
+  enable_paths_keep $kept 0
   read_constraints func
 }
 

@@ -701,17 +701,35 @@ puts [format "Balanced tree: setup %.1f ps (SS), hold %.1f ps (SS), %.1f ps (FF)
   [expr {[sta::worst_slack_scene [sta::find_scene SS] max] * 1e12}] \
   [expr {[sta::worst_slack_scene [sta::find_scene SS] min] * 1e12}] \
   [expr {[sta::worst_slack_scene [sta::find_scene FF] min] * 1e12}]]
+# The nets from input ports to the clock gates' enables are kept from
+# the hold repairs (enable_paths.tcl), where the settings ask for it.
+source flow/enable_paths.tcl
+proc cb_kept_nets {} {
+  global hold_keep_enable_paths
+  if {![info exists hold_keep_enable_paths] || !$hold_keep_enable_paths} {
+    return {}
+  }
+  set nets [enable_path_nets]
+  puts "Nets from input ports to clock gate enables, kept from hold repair: [llength $nets]"
+  return $nets
+}
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap
 unset_case_analysis [get_ports scan_en]
 set_false_path -hold -from [get_ports scan_en]
+set kept_nets [cb_kept_nets]
+enable_paths_keep $kept_nets 1
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -max_buffer_percent $clock_hold_buffer_percent
+enable_paths_keep $kept_nets 0
 read_constraints func
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap -skip_buffer_removal
 unset_case_analysis [get_ports scan_en]
 set_false_path -hold -from [get_ports scan_en]
+set kept_nets [cb_kept_nets]
+enable_paths_keep $kept_nets 1
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -max_buffer_percent $clock_hold_buffer_percent
+enable_paths_keep $kept_nets 0
 read_constraints func
 
 # ----------------------------------------------------------------------

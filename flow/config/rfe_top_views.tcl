@@ -65,6 +65,12 @@ set macro_clock_reach    10.0
 # constraints/rfe_top.sdc); sign-off holds the budget without it.
 set flow_ready_margin_ps 40
 
+# Hold repairs leave the nets from input ports to the clock gates'
+# enables alone and put their delay on the branches to the registers
+# (enable_paths.tcl): the ready ports' hold buffers, on the port's own
+# net, cost the output streams' gate copies their setup (run S9).
+set hold_keep_enable_paths 1
+
 # Registers that arrive more than this (ps, SS, placement parasitics)
 # ahead of their clock's register mean get a run of pad buffers of their
 # own (top_clock_balance.tcl). The registers of run C27 lay within 20 ps
