@@ -135,13 +135,25 @@ E8   top    ECO                -21.8     -30.8      1.7        n/a       n/a    
 S9   top    sign-off           -17.5     -22.1      -1.1       0         0        9618.2      `top_route_sixth.rst`_
 C28  top    clock tree         -16.4     -66.4      2.1        not run   not      n/a         `top_macro_clock.rst`_
 R14  top    global route       -21.2     n/a        3.1        0         not      n/a         `top_macro_clock.rst`_
+P24  top    placement          4.7       0.0        10.9       not run   not      7972.2      `top_route_seventh.rst`_
+C29  top    clock tree         -53.5     -245.8     1.0        not run   not      n/a         `top_route_seventh.rst`_
+R15  top    global route *     -62.5     n/a        4.0        0         not      n/a         `top_route_seventh.rst`_
+C30  top    clock tree         7.2       0.0        2.1        not run   not      n/a         `top_route_seventh.rst`_
+C31  top    clock tree         7.2       0.0        2.1        not run   not      n/a         `top_route_seventh.rst`_
+R16  top    detailed route     -38.1     -43.8      -12.6      0         1        n/a         `top_route_seventh.rst`_
+E9   top    ECO                14.8      0.0        -5.8       n/a       n/a      n/a         `top_route_seventh.rst`_
 ===  =====  =================  ========  =========  =========  ========  =======  ==========  ============================
 
 Run R12 (marked \*) was ended by a machine stop in its detailed route,
 at 1 violation in its 11th iteration; its slack is at global route after
 the stage's repair. Run R13 repeated it through make to the end. Run R14
 was stopped when its detailed route began; its slack is after the
-stage's two hold rounds at global route.
+stage's two hold rounds at global route. From run C29 on, the flow's
+setup figures count a margin of 40 ps on the ready port's input delay,
+which sign-off does not (record ``top_route_seventh.rst``); run R15
+(marked \*) was stopped in its detailed route's first iteration, and
+its slack is after the stage's two hold rounds. Run C30 was a trial by
+hand with two threads outside the build folder.
 
 2. Cell counts
 ==============
@@ -213,6 +225,7 @@ the top, which have an asynchronous reset and no scan twin.
 .. _top_route_fifth.rst: top_route_fifth.rst
 .. _top_route_sixth.rst: top_route_sixth.rst
 .. _top_macro_clock.rst: top_macro_clock.rst
+.. _top_route_seventh.rst: top_route_seventh.rst
 
 4. Early sign-off
 =================

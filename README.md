@@ -17,35 +17,28 @@ window network red, lanes purple, ring node cyan, pins on the east edge.
 
 ![Routed top](doc/images/top_routed.png)
 
-The routed top of run R13 (as signed off in run S9), drawn by
+The routed top of run R16 (as signed off in run S10), drawn by
 `make picture-top`: the eight tiles in two columns, the spine between
 them.
 
 The design is **not signed off** as a whole. The tile is: its whole
 sign-off run ends in SIGNOFF PASS (run B13, with the clock balance step;
 runs B11 and B12 before it). The top is routed and streamed to GDS from
-make on its own clock distribution, against run B13's tile views, on the
-floorplan that fixes the input stream's data registers beside their pins
-and each tile's block slice beside the tile (runs P23, C27, R13, E8).
-Its whole sign-off run (S9) misses setup by 17.5 ps at two endpoints,
-output ready ports into clock gates' enables, hold by 1.1 ps at FF at
-nine input-port endpoints, clock slew by 24.7 ps at one pin and port
-skew by 2.7 ps at one register, as listed below; its record check fails
-on stale recorded figures. Sign-off's DRC (355 sampled windows), LVS,
-routing, IR drop, equivalence and the function checks pass in S9. The
-project's skew script finds the top's registers 133.4 ps apart at SS
-against 100 ps, and flat timing misses setup by 37.3 ps.
+make on its own clock distribution, against run B13's tile views (runs
+P24, C31, R16, E9). Its whole sign-off run (S10) misses hold by 5.8 ps
+at FF at 27 endpoints, tile output pins into the top's registers beside
+them, in both modes; setup is met, and clock slew and port skew pass (the clocks check fails only on its stale pending row). The project's skew
+script finds the top's registers within 74.3 ps at SS (bound 100 ps)
+and flat timing misses setup by 18.8 ps and hold by 13.3 ps.
 
-The top's figures below come from runs P23 to S9 and the project's
-scripts on them, made on commit `491d971` with the tile's views and GDS
-of run B13 held as they were (record `top_route_sixth.rst`, section
-10), and `make power-top` and `ir-sum` on commit `1ab067e`; the SRAM clock buffer of commit `181d138` (record
-`top_macro_clock.rst`) was tried to global route only and is not in
-these figures. The tile's figures come from run B13, rebuilt with eight
-threads on commit `44504e1` to the same figures and signed off again
-there (record `top_route_sixth.rst`, section 7). The tile's routing
-stage has not been run again since the route stage change of commit
-`9d331ce`, which make now asks for. Rows that name earlier runs come
+The top's figures below come from runs P24 to S10 and the project's
+scripts on them, made on commit `cd9eda3` with the tile's views and GDS
+of run B13 held as they were (record `top_route_seventh.rst`). The
+tile's figures come from run B13, rebuilt with eight threads on commit
+`44504e1` to the same figures and signed off again there (record
+`top_route_sixth.rst`, section 7). The tile's routing stage has not
+been run again since the route stage changes of commits `9d331ce` and
+`cd9eda3`, which make now asks for. Rows that name earlier runs come
 from earlier commits. runs/ records each run.
 
 ## Targets and results
@@ -62,25 +55,25 @@ from earlier commits. runs/ records each run.
 | Standby, enabled idle tile | at most 12% of full-load cell power | 3.51% (0.744 of 21.190 mW) | B13, `make power-tile` |
 | Skew within a tile | at most 80 ps | 47.5 ps at SS, 43.7 ps at FF (core_clk; 162.2 ps in B12) | B13, `make tile-skew` |
 | Port registers' skew, tile | signoff's bound (50 ps) | 28.4 ps | B13 |
-| Top routed | routed, GDS | **1 router violation** (M2 spacing, a gate copy's clock net to VSS), no global-route overflow, GDS written by `make top-final` | R13 |
-| Top timing, sign-off, func | setup and hold met | **setup -17.5 ps** (SS; 2 of 26,050 endpoints, `m_axis_tready[2]` to a clock gate copy's enable), **hold -1.1 ps** (FF; 9 endpoints, `s_axis_tdata[183]` to the input slice) | S9 |
-| Top timing, sign-off, shift | setup and hold met | setup met; **hold -1.1 ps** at FF at the same input endpoints | S9 |
-| Top clock slew at TT | at most 60 ps | **84.7 ps** at 1 clock pin, `g_tile[3].ram_ce`, on a leaf that also clocks a halo macro (96.2 ps in S8) | S9 |
-| Port registers' skew, top | signoff's bound (50 ps) | **52.7 ps** at 1 of 1,579 port registers, `u_splitter.head[84]` | S9 |
+| Top routed | routed, GDS | **1 router violation** (M2 spacing, a gate copy's clock net to VSS, as in R13), no global-route overflow, GDS written by `make top-final` | R16 |
+| Top timing, sign-off, func | setup and hold met | setup met (S9: -17.5 ps); **hold -5.8 ps** (FF; 27 of 25,772 endpoints, 61.6 ps in all, tile output pins into the top's registers, `g_tile[3].u_tile/pix_out_data[84]` to its output stream's skid entry) | S10 |
+| Top timing, sign-off, shift | setup and hold met | setup met; **hold -5.8 ps** at FF at the same endpoints (27 of 25,844) | S10 |
+| Top clock slew at TT | at most 60 ps | met: every item of the clocks check passes (84.7 ps in S9) | S10 |
+| Port registers' skew, top | signoff's bound (50 ps) | met in the clocks check (52.7 ps in S9) | S10 |
 | Top slew | at most 320 ps | no pin over (electrical passes) | S9 |
 | Top LVS, DRC, equivalence, IR drop | clean, IR drop at most 2.0% | LVS, DRC (355 sampled windows) and equivalence pass; IR drop 1.834%, with the tiles' power | S9 |
-| Skew, top registers | at most 100 ps | **133.4 ps** (core_clk), **128.9 ps** (ring_clk) at SS; 87.0 and 59.9 ps at FF | S9, `make top-skew` |
-| Skew across levels | at most 100 ps | **133.4 ps** (core_clk, SS), 87.0 ps (FF); ring_clk **128.9 ps** (SS), 71.8 ps (FF) | S9, B13, `make top-skew` |
-| Flat timing, both netlists and SPEFs | setup and hold met | **setup -37.3 ps** (SS; across the tile's edge **-21.0 ps**), hold +9.3 ps (SS), +0.6 ps (FF) | S9, B13, `make flat-timing` |
+| Skew, top registers | at most 100 ps | 74.3 ps (core_clk), 44.9 ps (ring_clk) at SS; 64.0 and 10.4 ps at FF (133.4 and 128.9 ps at SS in S9) | E9, `make top-skew` |
+| Skew across levels | at most 100 ps | 90.6 ps (core_clk, SS), 74.0 ps (FF); ring_clk 48.6 ps (SS), 17.7 ps (FF) | E9, B13, `make top-skew` |
+| Flat timing, both netlists and SPEFs | setup and hold met | **setup -18.8 ps** (SS, across the tile's edge, `g_tile[4].gate_enable` to a clock gate in tile 4), **hold -13.3 ps** (FF, tile 3's `pix_out_data[84]` into the skid entry) | E9, B13, `make flat-timing` |
 | Tile cells | about 27,000 (ceiling 54,000) | **49,665** | B10 synthesis |
 | Top's own cells | about 13,000 (ceiling 39,000 in the sign-off's count) | 36,872, buffers and ties aside (39,559 in S7) | S9 |
-| SLVT share | at most 32% | 8.89% of 514,601 cells (top 9.78%, tile 8.76%) | S9, B13, `make slvt-share` |
-| Scan shift | every chain shifts | tile: 9 chains pass, a cut chain fails; top: 84 chains pass (2,174 cycles, S9) | `make scan-sim-tile`, `scan-sim-top` |
+| SLVT share | at most 32% | 8.90% of 514,771 cells (top 9.80%, tile 8.76%) | E9, B13, `make slvt-share` |
+| Scan shift | every chain shifts | tile: 9 chains pass, a cut chain fails; top: 84 chains pass (2,174 cycles, E9) | `make scan-sim-tile`, `scan-sim-top` |
 | Coverage | 90% of lines and branches | tile 96.78% / 96.04%, top 96.97% / 96.53% | B13, S9 |
 | Mutants, tile | 26 of 30, 14 of 20 | 26 of 30, 16 of 20; the 8 survivors analysed, none reachable by a port test | B13, V10 |
 | Mutants, top | 26 of 30, 14 of 20 | 29 of 30, 17 of 20; the same 4 survivors as S7, analysed, none reachable by a port test | S9, V12 |
-| Full load, top and 8 tiles at TT | | 215.5 mW (top's own cells 46.0 mW, one tile 21.19 mW) | S9, B13, `make power-top` |
-| 4K video on two tiles | at most 18% of full-load cell power | 13.84% (29.83 of 215.52 mW) | S9, B13, `make power-top` |
+| Full load, top and 8 tiles at TT | | 215.6 mW (top's own cells 46.1 mW, one tile 21.19 mW) | E9, B13, `make power-top` |
+| 4K video on two tiles | at most 18% of full-load cell power | 13.85% (29.86 of 215.62 mW) | E9, B13, `make power-top` |
 | IR sum of both levels | at most 2.4% at peak load | 2.175% (tile 0.341%, top 1.834%) | B13, S9, `make ir-sum` |
 
 ## Closed
@@ -102,9 +95,21 @@ from earlier commits. runs/ records each run.
   bands and the tile rows, each clock gate copied by band, roots padded so
   that the top's registers share one mean arrival and each tile's pin
   comes ahead of it by the tile's insertion delay. After the tree, hold
-  is met at both corners (+14.6 ps at SS, +2.1 ps at FF in run C27); the
+  is met at both corners (+16.4 ps at SS, +2.1 ps at FF in run C31); the
   clock tree stage also repairs the reset
   ports' removal in shift (record `top_route_third.rst`).
+- The top's skew (`make top-skew` on run E9): 74.3 ps (core_clk) and
+  44.9 ps (ring_clk) at SS within the top, 90.6 ps and 48.6 ps across
+  levels, against 100 ps (133.4 ps and 128.9 ps in S9). Registers more
+  than 30 ps ahead of their clock's mean get a run of pad buffers of
+  their own, an SRAM clock pin far from its leaf a buffer of its own,
+  and a far register's buffer takes its leaf buffer's place in the tree
+  (records `top_macro_clock.rst` and `top_route_seventh.rst`).
+- The output ready ports' setup into the output streams' gate copies
+  (-17.5 ps in S9): the hold repairs leave the nets from input ports to
+  clock gates' enables alone (`flow/enable_paths.tcl`), so that their
+  delay lands on the branches to the registers, and the flow times the
+  ready port with 40 ps of its own margin. Setup is met in S10.
 - The top to GDS from make against the routed tile's views from its
   floorplan on, so that LVS and the macro check pass (runs P13 to S7).
 - The top's ready paths (record `top_route_fourth.rst`). Each skid
@@ -144,60 +149,50 @@ from earlier commits. runs/ records each run.
 
 ## Open items
 
-- Top: its whole sign-off run (run S9, `signoff run signoff/rfe_top.toml
-  -j 8`) ends in SIGNOFF FAIL: 27 checks pass, slack and clocks are open,
-  and record fails. Each miss stands in `signoff/pending` with
-  its figure and cause.
-  - Setup misses by 17.5 ps at SS at two endpoints: `m_axis_tready[2]`
-    and `[1]` (-4.6 ps) into the enables of the output stream's gate
-    copies. The port's delay counts from the registers' mean clock
-    arrival, and a gate copy is clocked about 200 ps earlier. The ECO's
-    own timing read -21.8 ps (run E8).
-  - Hold misses by 1.1 ps at FF at nine input-port endpoints into the
-    input slice's spare entry, in both modes.
-  - Clock slew reaches 84.7 ps at one pin, `g_tile[3].ram_ce`, on the
-    leaf that also clocks tile 3's high halo macro. Commit `181d138`
-    gives each SRAM clock pin a buffer of its own; on placement
-    parasitics that took the slowest clock pins from 76.7 ps to 46.1 ps
-    (run C28), but it has been routed only to global route (R14).
-  - Port skew 52.7 ps against 50 ps at `u_splitter.head[84]`, an input
-    slice register at the die's south edge, clocked early.
-  - record fails, since `runs/signoff.csv` still holds the top's figures
-    of an early run (setup -769.7 ps); no whole run has been made with
-    `--record` since. It stands in `signoff/pending`.
-- The top's skew (`make top-skew`): 133.4 ps (core_clk) and 128.9 ps
-  (ring_clk) at SS against 100 ps, within the top and across levels
-  (97.8 ps and 66.2 ps in S8). On core_clk tile 5's output stream
-  registers stand earliest and one of tile 7's latest; on ring_clk eight
-  `ring_data` registers and the ring reset synchronizer come 120 ps
-  ahead of the ring node. Not yet analysed to a flow change.
-- Flat timing of both netlists (`make flat-timing`): setup -37.3 ps at SS
-  on the same port path; across the tile's edge -21.0 ps, from tile 3's
-  block slice flag `slice_busy` into the tile's parser, which the top's
-  run with the tile's views does not see. Hold +9.3 ps (SS) and +0.6 ps
-  (FF).
-- The top's routing stage takes 3.0 hours on eight threads (R13), 2.7 of
-  them in detailed routing, against 76 minutes for the stage on the
-  floorplan before (R8), with no global-route overflow; the cause has
-  not been found. One M2 spacing
-  violation between a gate copy's clock net and VSS stood through the
-  router's last iterations.
+- Top: its whole sign-off run (run S10, `signoff run
+  signoff/rfe_top.toml -j 10 --record`) had not ended when this was written: its DRC, levels, goals and record checks were still running, and every other check had passed except slack (open) and clocks (stale pending row).
+  - Hold misses by 5.8 ps at FF at 27 endpoints in both modes (61.6 ps
+    in all), tile output pins into the registers beside them at the top:
+    tile 3's `pix_out_data` into its output stream's skid entry, and
+    tile 4's `halo_wr_data` into `ram_wdata`. No cell stands between
+    the pin and the register, so the ECO's threshold swaps cannot reach
+    them. The routing stage's second hold round repairs to zero on
+    global-route parasitics, and hold at FF then read -12.6 ps on
+    extracted parasitics (run R16). A hold buffer at each of these
+    inputs needs a routing ECO, or a margin in that round; neither has
+    been run.
+  - clocks passes every item but fails on its pending row of run S9,
+    under which nothing now fails; the row is to be removed.
+- Flat timing of both netlists (`make flat-timing` on runs B13 and E9):
+  setup -18.8 ps at SS across the tile's edge, from tile 4's gate
+  enable register `g_tile[4].gate_enable` to a clock gate inside the
+  tile, and -7.5 ps from tile 3's block slice flag `slice_busy` into the
+  tile's parser; hold -13.3 ps at FF on the tile output paths above.
+  The top's run with the tile's views sees neither setup path.
+- The top's routing stage takes 3.0 hours on eight threads (R16, 10,813
+  s), with no global-route overflow: 46.7 and 54.9 minutes in the
+  detailed router's first two iterations, and about 47 minutes in the
+  iterations after the 3rd, which took the count from 21 to the one M2
+  spacing violation between a gate copy's clock net and VSS that stands
+  at the same place as in run R13.
 - The tile's routing stage has not been run again since the route stage
-  change of commit `9d331ce`; make routes the tile again (about two
-  hours), though its commands for the tile are unchanged. The top was
-  built with make told to hold the tile's views and GDS as they were
-  (record `top_route_sixth.rst`, section 10).
+  changes of commits `9d331ce` and `cd9eda3`; make routes the tile again
+  (about two hours), though its commands for the tile are unchanged, as
+  the tile's settings ask for none of the new steps. The top was built
+  with make told to hold the tile's views and GDS as they were (record
+  `top_route_sixth.rst`, section 10).
 - Four of the top's mutant survivors and the tile's eight stand, none
   reachable by a port test by reasoning and probes, not proof.
 - Both levels are far above their planned cell counts.
 - The top workload is run at 600 bits a block on 32-block stripes. At
   exactly 640 bits the link itself needs 20.04 cycles a received block
   (specification, section 6.2).
-- CI passed 16 of 16 steps on a fresh clone of `b24cc82` (`bash .ci/run`
-  with an empty HOME, 2,615 s, on seven cores beside the top's power
-  runs), and on `491d971` before it (2,874 s). The commits after
-  `b24cc82` change only the documents and add the record row to
-  `signoff/pending`; CI was not run on them.
+- CI passed 16 of 16 steps on a fresh clone of `2c9b64c` (`bash .ci/run`
+  with an empty HOME, 2,699 s, on seven cores beside the top's routing
+  stage). Commit `cd9eda3` after it changes the flow's hold repair steps
+  (`flow/enable_paths.tcl`, `flow/route.tcl`, `flow/top_clock_balance.tcl`)
+  and `flow/backend.mk`; the later commits change documents, the run
+  records and the pending list. CI was not run on them.
 
 ## Layout of the repository
 
