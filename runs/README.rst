@@ -142,6 +142,7 @@ C30  top    clock tree         7.2       0.0        2.1        not run   not    
 C31  top    clock tree         7.2       0.0        2.1        not run   not      n/a         `top_route_seventh.rst`_
 R16  top    detailed route     -38.1     -43.8      -12.6      0         1        n/a         `top_route_seventh.rst`_
 E9   top    ECO                14.8      0.0        -5.8       n/a       n/a      n/a         `top_route_seventh.rst`_
+S10  top    sign-off           11.0      n/a        -5.8       0         0        9633.7      `top_route_seventh.rst`_
 ===  =====  =================  ========  =========  =========  ========  =======  ==========  ============================
 
 Run R12 (marked \*) was ended by a machine stop in its detailed route,
@@ -153,7 +154,8 @@ setup figures count a margin of 40 ps on the ready port's input delay,
 which sign-off does not (record ``top_route_seventh.rst``); run R15
 (marked \*) was stopped in its detailed route's first iteration, and
 its slack is after the stage's two hold rounds. Run C30 was a trial by
-hand with two threads outside the build folder.
+hand with two threads outside the build folder. The ECO's figures (E9)
+count the ready margin too; sign-off's (S10) do not.
 
 2. Cell counts
 ==============

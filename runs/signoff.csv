@@ -16,23 +16,23 @@ rfe_tile,setup_slack_ns,0.016883
 rfe_tile,synth_cells,49665
 rfe_tile,timed_endpoints,36068
 rfe_tile,wire_length_um,254820
-rfe_top,bench_block_cycles,19.25
-rfe_top,bench_video_cycles,466
-rfe_top,bench_video_end_ns,2379.2
-rfe_top,bench_video_ns,465
+rfe_top,bench_block_cycles,19.42
+rfe_top,bench_video_cycles,467
+rfe_top,bench_video_end_ns,2380.2
+rfe_top,bench_video_ns,466
 rfe_top,bench_video_start_ns,1914.2
-rfe_top,bench_workload_end_ns,3777.2
+rfe_top,bench_workload_end_ns,3794.2
 rfe_top,bench_workload_start_ns,1914.2
-rfe_top,cell_area_um2,8155.13
+rfe_top,cell_area_um2,9633.68
 rfe_top,core_area_um2,173924
 rfe_top,die_area_um2,175986
-rfe_top,excepted_endpoints,1272
-rfe_top,exceptions,11
-rfe_top,hold_slack_ns,-0.588915
+rfe_top,excepted_endpoints,1431
+rfe_top,exceptions,13
+rfe_top,hold_slack_ns,-0.005775
 rfe_top,max_delays_ns,1
 rfe_top,period_ns,1
-rfe_top,power_mw,229.52
-rfe_top,setup_slack_ns,-0.769665
-rfe_top,synth_cells,40193
-rfe_top,timed_endpoints,57060
-rfe_top,wire_length_um,1.02082e+06
+rfe_top,power_mw,232.249
+rfe_top,setup_slack_ns,0.010976
+rfe_top,synth_cells,39069
+rfe_top,timed_endpoints,54255
+rfe_top,wire_length_um,1.11931e+06

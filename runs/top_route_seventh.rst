@@ -216,6 +216,30 @@ top of run E9, with the tile's own sign-off output of run B13 in
      FAIL  clocks       16 of 17 items passed, 2048 s
              fail pending/*: nothing fails under the pending row rfe_top:clocks: remove the row
 
+- record failed only on its pending row of run S9, and ``--record``
+  wrote the run's 20 figures to ``runs/signoff.csv`` (setup +11.0 ps,
+  hold -5.8 ps, cell area 9,633.7 um2, power 232.25 mW, wire length
+  1,119,300 um).
+- drc passed on 355 of the die's 1,775 windows in 4,966 s (168,650
+  markers in 18 rules that stock blocks break too are not judged);
+  lvs, routing, equiv, ir (1.834% on VSS, 1.799% on VDD), power
+  (232.2 mW at TT on the workload), electrical, size (36,872 cells),
+  bench (15 of 15, bench_block_cycles 19.42), coverage (96.97% lines,
+  96.53% branches), mutants (29 of 30, 17 of 20, the four survivors of
+  run S8) and the other checks passed. Clock slew read 46.4 ps at TT and
+  port skew 37.1 ps at SS (``u_splitter.head[90]``).
+
+.. code-block:: text
+
+   SIGNOFF FAIL rfe_top (not signed off): 27 passed; failed: clocks, record;
+   open: slack; not applicable: frozen, antenna, rebuilt, faults
+
+The rows for clocks and record, and the project's own row for the top's
+skew, were removed from ``signoff/pending`` after the run, and the
+slack and flat timing rows now give this build's figures.
+``make ir-sum`` on runs B13 and S10: tile 0.341%, top 1.834%, sum
+2.176% against 2.4%.
+
 6. Project scripts on runs B13 and E9
 ====================================
 

@@ -27,7 +27,7 @@ runs B11 and B12 before it). The top is routed and streamed to GDS from
 make on its own clock distribution, against run B13's tile views (runs
 P24, C31, R16, E9). Its whole sign-off run (S10) misses hold by 5.8 ps
 at FF at 27 endpoints, tile output pins into the top's registers beside
-them, in both modes; setup is met, and clock slew and port skew pass (the clocks check fails only on its stale pending row). The project's skew
+them, in both modes; setup is met (+11.0 ps), clock slew (46.4 ps at TT) and port skew (37.1 ps) pass, and the clocks and record checks failed only on pending rows of run S9 under which nothing failed any more, which are now removed. The project's skew
 script finds the top's registers within 74.3 ps at SS (bound 100 ps)
 and flat timing misses setup by 18.8 ps and hold by 13.3 ps.
 
@@ -46,7 +46,7 @@ from earlier commits. runs/ records each run.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Tile throughput | at most 20 cycles a block | 17.45 | B13 sign-off, bench |
-| Top throughput, eight tiles | at most 20 cycles a block | 19.42 (600-bit blocks) | S9, bench |
+| Top throughput, eight tiles | at most 20 cycles a block | 19.42 (600-bit blocks) | S10, bench |
 | Latency, last beat to first pixel | at most 24 cycles | 22 | B13 sign-off, bench |
 | Tile sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 28 checks, setup +16.2 ps, hold +3.1 ps | B13 |
 | Tile routing, DRC, LVS, RTL and netlist equivalence | clean | pass | B13 |
@@ -58,23 +58,23 @@ from earlier commits. runs/ records each run.
 | Top routed | routed, GDS | **1 router violation** (M2 spacing, a gate copy's clock net to VSS, as in R13), no global-route overflow, GDS written by `make top-final` | R16 |
 | Top timing, sign-off, func | setup and hold met | setup met (S9: -17.5 ps); **hold -5.8 ps** (FF; 27 of 25,772 endpoints, 61.6 ps in all, tile output pins into the top's registers, `g_tile[3].u_tile/pix_out_data[84]` to its output stream's skid entry) | S10 |
 | Top timing, sign-off, shift | setup and hold met | setup met; **hold -5.8 ps** at FF at the same endpoints (27 of 25,844) | S10 |
-| Top clock slew at TT | at most 60 ps | met: every item of the clocks check passes (84.7 ps in S9) | S10 |
-| Port registers' skew, top | signoff's bound (50 ps) | met in the clocks check (52.7 ps in S9) | S10 |
-| Top slew | at most 320 ps | no pin over (electrical passes) | S9 |
-| Top LVS, DRC, equivalence, IR drop | clean, IR drop at most 2.0% | LVS, DRC (355 sampled windows) and equivalence pass; IR drop 1.834%, with the tiles' power | S9 |
+| Top clock slew at TT | at most 60 ps | 46.4 ps, at one of tile 3's output stream registers (84.7 ps in S9) | S10 |
+| Port registers' skew, top | signoff's bound (50 ps) | 37.1 ps at SS, `u_splitter.head[90]` (52.7 ps in S9) | S10 |
+| Top slew | at most 320 ps | no pin over (electrical passes) | S10 |
+| Top LVS, DRC, equivalence, IR drop | clean, IR drop at most 2.0% | LVS, DRC (355 sampled windows) and equivalence pass; IR drop 1.834% (VSS), 1.799% (VDD), with the tiles' power | S10 |
 | Skew, top registers | at most 100 ps | 74.3 ps (core_clk), 44.9 ps (ring_clk) at SS; 64.0 and 10.4 ps at FF (133.4 and 128.9 ps at SS in S9) | E9, `make top-skew` |
 | Skew across levels | at most 100 ps | 90.6 ps (core_clk, SS), 74.0 ps (FF); ring_clk 48.6 ps (SS), 17.7 ps (FF) | E9, B13, `make top-skew` |
 | Flat timing, both netlists and SPEFs | setup and hold met | **setup -18.8 ps** (SS, across the tile's edge, `g_tile[4].gate_enable` to a clock gate in tile 4), **hold -13.3 ps** (FF, tile 3's `pix_out_data[84]` into the skid entry) | E9, B13, `make flat-timing` |
 | Tile cells | about 27,000 (ceiling 54,000) | **49,665** | B10 synthesis |
-| Top's own cells | about 13,000 (ceiling 39,000 in the sign-off's count) | 36,872, buffers and ties aside (39,559 in S7) | S9 |
+| Top's own cells | about 13,000 (ceiling 39,000 in the sign-off's count) | 36,872, buffers and ties aside (39,559 in S7) | S10 |
 | SLVT share | at most 32% | 8.90% of 514,771 cells (top 9.80%, tile 8.76%) | E9, B13, `make slvt-share` |
 | Scan shift | every chain shifts | tile: 9 chains pass, a cut chain fails; top: 84 chains pass (2,174 cycles, E9) | `make scan-sim-tile`, `scan-sim-top` |
-| Coverage | 90% of lines and branches | tile 96.78% / 96.04%, top 96.97% / 96.53% | B13, S9 |
+| Coverage | 90% of lines and branches | tile 96.78% / 96.04%, top 96.97% / 96.53% | B13, S10 |
 | Mutants, tile | 26 of 30, 14 of 20 | 26 of 30, 16 of 20; the 8 survivors analysed, none reachable by a port test | B13, V10 |
-| Mutants, top | 26 of 30, 14 of 20 | 29 of 30, 17 of 20; the same 4 survivors as S7, analysed, none reachable by a port test | S9, V12 |
+| Mutants, top | 26 of 30, 14 of 20 | 29 of 30, 17 of 20; the same 4 survivors as S7, analysed, none reachable by a port test | S10, V12 |
 | Full load, top and 8 tiles at TT | | 215.6 mW (top's own cells 46.1 mW, one tile 21.19 mW) | E9, B13, `make power-top` |
 | 4K video on two tiles | at most 18% of full-load cell power | 13.85% (29.86 of 215.62 mW) | E9, B13, `make power-top` |
-| IR sum of both levels | at most 2.4% at peak load | 2.175% (tile 0.341%, top 1.834%) | B13, S9, `make ir-sum` |
+| IR sum of both levels | at most 2.4% at peak load | 2.176% (tile 0.341%, top 1.834%) | B13, S10, `make ir-sum` |
 
 ## Closed
 
@@ -127,9 +127,9 @@ from earlier commits. runs/ records each run.
   and four change no port in a reachable state, by reasoning and probes
   (runs V11 and V12, record `top_mutant_tests.rst`).
 - Power at TT on the final netlists with extracted parasitics: tile
-  standby 3.51% of full load (run B13), 4K video on two tiles 13.84% of
-  full load (run S9). The IR sum of both levels is 2.175% against 2.4%
-  (`make ir-sum` on runs B13 and S9).
+  standby 3.51% of full load (run B13), 4K video on two tiles 13.85% of
+  full load (run E9). The IR sum of both levels is 2.176% against 2.4%
+  (`make ir-sum` on runs B13 and S10).
 - RTL freeze at `34825f1`, declared here and in the specification,
   section 11. Coverage runs in CI. The later RTL changes each stand in a
   run record with the report line that asked for them; the last is the
@@ -138,7 +138,7 @@ from earlier commits. runs/ records each run.
 - The top's size: 36,872 cells against 39,000 (S8). Each tile keeps one
   beat buffer in the splitter, and one parking entry serves all tiles in
   place of a second entry a tile; bench_block_cycles 19.42 against 20.
-- The top's slew and IR drop (runs S8 and S9), with a flow slew limit of
+- The top's slew and IR drop (runs S8 to S10), with a flow slew limit of
   220 ps and M6 straps twice as dense over the halo macros.
 - The input stream's port paths into the splitter's input slice meet
   setup (S8's -33.6 ps path), since the slice's data registers are fixed
@@ -150,7 +150,7 @@ from earlier commits. runs/ records each run.
 ## Open items
 
 - Top: its whole sign-off run (run S10, `signoff run
-  signoff/rfe_top.toml -j 10 --record`) had not ended when this was written: its DRC, levels, goals and record checks were still running, and every other check had passed except slack (open) and clocks (stale pending row).
+  signoff/rfe_top.toml -j 10 --record`) ends in SIGNOFF FAIL: 27 checks pass, slack is open, and clocks and record failed only on their pending rows of run S9, under which nothing failed; those rows are removed, and `--record` wrote the run's 20 figures to `runs/signoff.csv`. No whole run has been made with the list as it now stands.
   - Hold misses by 5.8 ps at FF at 27 endpoints in both modes (61.6 ps
     in all), tile output pins into the registers beside them at the top:
     tile 3's `pix_out_data` into its output stream's skid entry, and
@@ -161,8 +161,6 @@ from earlier commits. runs/ records each run.
     extracted parasitics (run R16). A hold buffer at each of these
     inputs needs a routing ECO, or a margin in that round; neither has
     been run.
-  - clocks passes every item but fails on its pending row of run S9,
-    under which nothing now fails; the row is to be removed.
 - Flat timing of both netlists (`make flat-timing` on runs B13 and E9):
   setup -18.8 ps at SS across the tile's edge, from tile 4's gate
   enable register `g_tile[4].gate_enable` to a clock gate inside the
