@@ -236,7 +236,11 @@ top of run E9, with the tile's own sign-off output of run B13 in
 
 The rows for clocks and record, and the project's own row for the top's
 skew, were removed from ``signoff/pending`` after the run, and the
-slack and flat timing rows now give this build's figures.
+slack and flat timing rows now give this build's figures. Run S10b,
+``signoff run signoff/rfe_top.toml --only clocks -j 8 --out`` a folder
+of its own, then passed the clocks check, 16 of 16 items, in 1,150 s
+(SIGNOFF PARTIAL). No whole run has been made with the list as it now
+stands.
 ``make ir-sum`` on runs B13 and S10: tile 0.341%, top 1.834%, sum
 2.176% against 2.4%.
 

@@ -150,7 +150,7 @@ from earlier commits. runs/ records each run.
 ## Open items
 
 - Top: its whole sign-off run (run S10, `signoff run
-  signoff/rfe_top.toml -j 10 --record`) ends in SIGNOFF FAIL: 27 checks pass, slack is open, and clocks and record failed only on their pending rows of run S9, under which nothing failed; those rows are removed, and `--record` wrote the run's 20 figures to `runs/signoff.csv`. No whole run has been made with the list as it now stands.
+  signoff/rfe_top.toml -j 10 --record`) ends in SIGNOFF FAIL: 27 checks pass, slack is open, and clocks and record failed only on their pending rows of run S9, under which nothing failed; those rows are removed, and `--record` wrote the run's 20 figures to `runs/signoff.csv`. With the rows removed, `signoff run signoff/rfe_top.toml --only clocks` (run S10b) passes the clocks check, 16 of 16 items, in SIGNOFF PARTIAL; no whole run has been made with the list as it now stands.
   - Hold misses by 5.8 ps at FF at 27 endpoints in both modes (61.6 ps
     in all), tile output pins into the registers beside them at the top:
     tile 3's `pix_out_data` into its output stream's skid entry, and
@@ -185,12 +185,11 @@ from earlier commits. runs/ records each run.
 - The top workload is run at 600 bits a block on 32-block stripes. At
   exactly 640 bits the link itself needs 20.04 cycles a received block
   (specification, section 6.2).
-- CI passed 16 of 16 steps on a fresh clone of `2c9b64c` (`bash .ci/run`
-  with an empty HOME, 2,699 s, on seven cores beside the top's routing
-  stage). Commit `cd9eda3` after it changes the flow's hold repair steps
-  (`flow/enable_paths.tcl`, `flow/route.tcl`, `flow/top_clock_balance.tcl`)
-  and `flow/backend.mk`; the later commits change documents, the run
-  records and the pending list. CI was not run on them.
+- CI passed 16 of 16 steps on a fresh clone of `113305c` (`bash .ci/run`
+  with an empty HOME, 2,887 s, on four cores beside sign-off run S10),
+  and on `2c9b64c` before it (2,699 s). The commits after `113305c`
+  change the documents, the run records, `runs/signoff.csv` and the
+  pending list; CI was not run on them.
 
 ## Layout of the repository
 
