@@ -143,7 +143,7 @@ C31  top    clock tree         7.2       0.0        2.1        not run   not    
 R16  top    detailed route     -38.1     -43.8      -12.6      0         1        n/a         `top_route_seventh.rst`_
 E9   top    ECO                14.8      0.0        -5.8       n/a       n/a      n/a         `top_route_seventh.rst`_
 S10  top    sign-off           11.0      n/a        -5.8       0         0        9633.7      `top_route_seventh.rst`_
-S10b top    sign-off, clocks   n/a       n/a        n/a        n/a       n/a      n/a         `top_route_seventh.rst`_
+S11  top    sign-off, clocks   n/a       n/a        n/a        n/a       n/a      n/a         `top_route_seventh.rst`_
 ===  =====  =================  ========  =========  =========  ========  =======  ==========  ============================
 
 Run R12 (marked \*) was ended by a machine stop in its detailed route,

@@ -236,7 +236,7 @@ top of run E9, with the tile's own sign-off output of run B13 in
 
 The rows for clocks and record, and the project's own row for the top's
 skew, were removed from ``signoff/pending`` after the run, and the
-slack and flat timing rows now give this build's figures. Run S10b,
+slack and flat timing rows now give this build's figures. Run S11,
 ``signoff run signoff/rfe_top.toml --only clocks -j 8 --out`` a folder
 of its own, then passed the clocks check, 16 of 16 items, in 1,150 s
 (SIGNOFF PARTIAL). No whole run has been made with the list as it now
@@ -245,7 +245,7 @@ stands.
 2.176% against 2.4%.
 
 6. Project scripts on runs B13 and E9
-====================================
+=====================================
 
 Each ran through make with ``THREADS=4`` and the tile's views held as
 in section 3, beside run S10.

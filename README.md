@@ -150,7 +150,7 @@ from earlier commits. runs/ records each run.
 ## Open items
 
 - Top: its whole sign-off run (run S10, `signoff run
-  signoff/rfe_top.toml -j 10 --record`) ends in SIGNOFF FAIL: 27 checks pass, slack is open, and clocks and record failed only on their pending rows of run S9, under which nothing failed; those rows are removed, and `--record` wrote the run's 20 figures to `runs/signoff.csv`. With the rows removed, `signoff run signoff/rfe_top.toml --only clocks` (run S10b) passes the clocks check, 16 of 16 items, in SIGNOFF PARTIAL; no whole run has been made with the list as it now stands.
+  signoff/rfe_top.toml -j 10 --record`) ends in SIGNOFF FAIL: 27 checks pass, slack is open, and clocks and record failed only on their pending rows of run S9, under which nothing failed; those rows are removed, and `--record` wrote the run's 20 figures to `runs/signoff.csv`. With the rows removed, `signoff run signoff/rfe_top.toml --only clocks` (run S11) passes the clocks check, 16 of 16 items, in SIGNOFF PARTIAL; no whole run has been made with the list as it now stands.
   - Hold misses by 5.8 ps at FF at 27 endpoints in both modes (61.6 ps
     in all), tile output pins into the registers beside them at the top:
     tile 3's `pix_out_data` into its output stream's skid entry, and
