@@ -27,8 +27,10 @@ runs B11 and B12 before it). The top is routed and streamed to GDS from
 make on its own clock distribution, against run B13's tile views (runs
 P24, C31, R16, E9). Its whole sign-off run (S10) misses hold by 5.8 ps
 at FF at 27 endpoints, tile output pins into the top's registers beside
-them, in both modes; setup is met (+11.0 ps), clock slew (46.4 ps at TT) and port skew (37.1 ps) pass, and the clocks and record checks failed only on pending rows of run S9 under which nothing failed any more, which are now removed. The project's skew
-script finds the top's registers within 74.3 ps at SS (bound 100 ps)
+them, in both modes; setup is met (+11.0 ps), clock slew (46.4 ps at
+TT) and port skew (37.1 ps) pass, and the clocks and record checks
+failed only on pending rows of run S9 under which nothing failed any
+more, which are now removed. The project's skew script finds the top's registers within 74.3 ps at SS (bound 100 ps)
 and flat timing misses setup by 18.8 ps and hold by 13.3 ps.
 
 The top's figures below come from runs P24 to S10 and the project's
@@ -150,13 +152,21 @@ from earlier commits. runs/ records each run.
 ## Open items
 
 - Top: its whole sign-off run (run S10, `signoff run
-  signoff/rfe_top.toml -j 10 --record`) ends in SIGNOFF FAIL: 27 checks pass, slack is open, and clocks and record failed only on their pending rows of run S9, under which nothing failed; those rows are removed, and `--record` wrote the run's 20 figures to `runs/signoff.csv`. With the rows removed, `signoff run signoff/rfe_top.toml --only clocks` (run S11) passes the clocks check, 16 of 16 items, in SIGNOFF PARTIAL; no whole run has been made with the list as it now stands.
+  signoff/rfe_top.toml -j 10 --record`) ends in SIGNOFF FAIL: 27
+  checks pass, slack is open, and clocks and record failed only on
+  their pending rows of run S9, under which nothing failed; those rows
+  are removed, and `--record` wrote the run's 20 figures to
+  `runs/signoff.csv`. With the rows removed, `signoff run
+  signoff/rfe_top.toml --only clocks` (run S11) passes the clocks check,
+  16 of 16 items, in SIGNOFF PARTIAL; no whole run has been made with
+  the list as it now stands.
   - Hold misses by 5.8 ps at FF at 27 endpoints in both modes (61.6 ps
-    in all), tile output pins into the registers beside them at the top:
-    tile 3's `pix_out_data` into its output stream's skid entry, and
-    tile 4's `halo_wr_data` into `ram_wdata`. No cell stands between
-    the pin and the register, so the ECO's threshold swaps cannot reach
-    them. The routing stage's second hold round repairs to zero on
+    in all). Of the 23 that a probe script listed, 22 are tile output
+    pins into the registers beside them at the top (tiles 3 and 4's
+    `pix_out_data` into their output streams' skid entries, tile 4's
+    `halo_wr_data` into `ram_wdata`), with no cell between the pin and
+    the register, so the ECO's threshold swaps cannot reach them; one is
+    a scan input behind two hold buffers. The routing stage's second hold round repairs to zero on
     global-route parasitics, and hold at FF then read -12.6 ps on
     extracted parasitics (run R16). A hold buffer at each of these
     inputs needs a routing ECO, or a margin in that round; neither has
