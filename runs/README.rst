@@ -144,6 +144,7 @@ R16  top    detailed route     -38.1     -43.8      -12.6      0         1      
 E9   top    ECO                14.8      0.0        -5.8       n/a       n/a      n/a         `top_route_seventh.rst`_
 S10  top    sign-off           11.0      n/a        -5.8       0         0        9633.7      `top_route_seventh.rst`_
 S11  top    sign-off, clocks   n/a       n/a        n/a        n/a       n/a      n/a         `top_route_seventh.rst`_
+R17  top    global route *     -26.0     n/a        -2.5       0         not      n/a         `top_route_seventh.rst`_
 ===  =====  =================  ========  =========  =========  ========  =======  ==========  ============================
 
 Run R12 (marked \*) was ended by a machine stop in its detailed route,
@@ -156,7 +157,9 @@ which sign-off does not (record ``top_route_seventh.rst``); run R15
 (marked \*) was stopped in its detailed route's first iteration, and
 its slack is after the stage's two hold rounds. Run C30 was a trial by
 hand with two threads outside the build folder. The ECO's figures (E9)
-count the ready margin too; sign-off's (S10) do not.
+count the ready margin too; sign-off's (S10) do not. Run R17 (marked
+\*) was a trial of the routing stage by hand, stopped in its second
+hold round; its slack is at global route before repair.
 
 2. Cell counts
 ==============

@@ -272,14 +272,30 @@ Script                        Result
                               load (limit 18%): POWER PASS; 1,315 s
 ============================  ==============================================================
 
-7. Not done
+7. Trial R17: a margin in the second hold round
+===============================================
+
+The routing stage was run by hand on eight threads on run C31's
+database, from a copy of ``route.tcl`` outside the repository whose
+second hold round repairs to 8 ps instead of zero and which stops
+before detailed routing. Global route and the first round printed run
+R16's figures (setup -26.0 ps, hold +15.4 ps at SS and -2.5 ps at FF;
+23 hold buffers on placement parasitics). The second round found 295
+endpoints under 8 ps on global-route parasitics, against 16 under zero
+in run R16, and inserted 8 buffers in the next 32 minutes, each repair
+followed by the incremental global router and the detailed placer. It
+was stopped there. A margin in that round costs more time than the
+stage can give; the first round on placement parasitics, or a routing
+ECO on the routed database, remain to be tried.
+
+8. Not done
 ===========
 
 - A hold buffer at each of the 27 tile-output inputs that miss hold at
   FF. The routing stage's second hold round repairs to zero on
   global-route parasitics, and extraction then took FF hold from about
-  zero to -12.6 ps; neither a margin in that round nor a routing ECO
-  has been tried.
+  zero to -12.6 ps; a margin in that round was too slow (trial R17),
+  and no routing ECO has been tried.
 - The detailed router's iterations after the 3rd took about 47 minutes
   for 20 violations; no iteration limit has been tried.
 - The tile's routing stage with the new ``route.tcl``.

@@ -168,9 +168,11 @@ from earlier commits. runs/ records each run.
     the register, so the ECO's threshold swaps cannot reach them; one is
     a scan input behind two hold buffers. The routing stage's second hold round repairs to zero on
     global-route parasitics, and hold at FF then read -12.6 ps on
-    extracted parasitics (run R16). A hold buffer at each of these
-    inputs needs a routing ECO, or a margin in that round; neither has
-    been run.
+    extracted parasitics (run R16). A margin of 8 ps in that round found
+    295 endpoints under it and inserted 8 buffers in 32 minutes in the
+    incremental global router before it was stopped (trial R17). A hold
+    buffer at each of these inputs needs a routing ECO, or a margin in
+    the first round on placement parasitics; neither has been run.
 - Flat timing of both netlists (`make flat-timing` on runs B13 and E9):
   setup -18.8 ps at SS across the tile's edge, from tile 4's gate
   enable register `g_tile[4].gate_enable` to a clock gate inside the
