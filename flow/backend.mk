@@ -5,7 +5,7 @@
 STAGE_TIME := /usr/bin/time -f "stage time %e s, peak memory %M kB"
 
 .PHONY: tile-stitch tile-cts tile-route tile-eco tile-final tile-scan-sim tile-final-views tile-reports tile-skew
-.PHONY: top-stitch top-cts top-route top-eco top-final top-scan-sim top-reports top-skew
+.PHONY: top-stitch top-cts top-route top-eco top-hold top-final top-scan-sim top-reports top-skew
 
 tile-stitch:      $(T)/6_stitch.odb
 tile-cts:         $(T)/7_cts.odb
@@ -85,6 +85,7 @@ top-stitch:    $(P)/6_stitch.odb
 top-cts:       $(P)/7_cts.odb
 top-route:     $(P)/8_route.odb
 top-eco:       $(P)/8_eco.odb
+top-hold:      $(P)/8_hold.odb
 top-final:     $(P)/9_final.gds
 top-scan-sim:  $(P)/6_scan_sim.log
 top-reports:   $(P)/7_cts_SS.rpt $(P)/7_cts_FF.rpt $(P)/8_route_SS.rpt $(P)/8_route_FF.rpt
@@ -96,6 +97,7 @@ top-skew:      $(P)/9_final.skew.rpt
 TOP_TILE_VIEWS   ?= $(T)/9_final
 TILE_FINAL_VIEWS := $(TOP_TILE_VIEWS).lef $(TOP_TILE_VIEWS)_SS.lib $(TOP_TILE_VIEWS)_TT.lib $(TOP_TILE_VIEWS)_FF.lib
 TOP_VIEW_SETTINGS := flow/config/rfe_top_views.tcl
+TOP_ECO_SETTINGS  := flow/config/rfe_top_eco.tcl
 TOP_FINAL_ENV    := RFE_SETTINGS=$(TOP_VIEW_SETTINGS) RFE_TILE_VIEWS=$(TOP_TILE_VIEWS)
 
 $(P)/6_stitch.stamp: $(P)/5_place.odb flow/stitch.tcl flow/stitch_chains.py $(COMMON) $(TOP_SETTINGS) constraints/rfe_top.sdc FORCE
@@ -115,15 +117,22 @@ $(P)/8_route.odb: $(P)/8_route.stamp
 
 # Timing ECO on the routed database, which passes it through unchanged
 # where timing is met on extracted parasitics
-$(P)/8_eco.stamp: $(P)/8_route.odb flow/eco.tcl flow/eco_apply.tcl $(COMMON) $(TOP_SETTINGS) $(TOP_VIEW_SETTINGS) constraints/rfe_top.sdc FORCE
+$(P)/8_eco.stamp: $(P)/8_route.odb flow/eco.tcl flow/eco_apply.tcl $(COMMON) $(TOP_SETTINGS) $(TOP_VIEW_SETTINGS) $(TOP_ECO_SETTINGS) constraints/rfe_top.sdc FORCE
 	$(content_stamp)
 $(P)/8_eco.odb: $(P)/8_eco.stamp
-	$(call run_logged,openroad,$(TOP_FINAL_ENV) RFE_IN=$(P)/8_route.odb RFE_OUT=$@ $(STAGE_TIME) $(OPENROAD) flow/eco.tcl)
+	$(call run_logged,openroad,$(TOP_FINAL_ENV) RFE_IN=$(P)/8_route.odb RFE_ECO_SETTINGS=$(TOP_ECO_SETTINGS) RFE_OUT=$@ $(STAGE_TIME) $(OPENROAD) flow/eco.tcl)
 
-$(P)/9_final.stamp: $(P)/8_eco.odb $(T)/9_final.gds flow/finish.tcl $(COMMON) $(TOP_SETTINGS) $(TOP_VIEW_SETTINGS) FORCE
+# Hold buffers where swaps could not mend hold, with the changed nets
+# routed again (eco_hold.tcl), on the swap ECO's parasitics
+$(P)/8_hold.stamp: $(P)/8_eco.odb flow/eco_hold.tcl $(COMMON) $(TOP_SETTINGS) $(TOP_VIEW_SETTINGS) $(TOP_ECO_SETTINGS) constraints/rfe_top.sdc FORCE
+	$(content_stamp)
+$(P)/8_hold.odb: $(P)/8_hold.stamp
+	$(call run_logged,openroad,$(TOP_FINAL_ENV) RFE_IN=$(P)/8_eco.odb RFE_SPEF=$(P)/8_eco.spef RFE_ECO_SETTINGS=$(TOP_ECO_SETTINGS) RFE_OUT=$@ $(STAGE_TIME) $(OPENROAD) flow/eco_hold.tcl)
+
+$(P)/9_final.stamp: $(P)/8_hold.odb $(T)/9_final.gds flow/finish.tcl $(COMMON) $(TOP_SETTINGS) $(TOP_VIEW_SETTINGS) FORCE
 	$(content_stamp)
 $(P)/9_final.odb $(P)/9_final.def $(P)/9_final.v $(P)/9_final.gds $(P)/9_final.spef &: $(P)/9_final.stamp
-	$(call run_logged,openroad,$(TOP_FINAL_ENV) RFE_IN=$(P)/8_eco.odb RFE_OUT=$(P)/9_final.odb $(STAGE_TIME) $(OPENROAD) flow/finish.tcl)
+	$(call run_logged,openroad,$(TOP_FINAL_ENV) RFE_IN=$(P)/8_hold.odb RFE_OUT=$(P)/9_final.odb $(STAGE_TIME) $(OPENROAD) flow/finish.tcl)
 
 $(P)/7_cts_%.rpt: $(P)/7_cts.odb flow/report.tcl
 	$(call run_logged,openroad,$(TOP_FINAL_ENV) RFE_IN=$< RFE_CORNER=$* RFE_OUT=$@ $(OPENROAD) flow/report.tcl)

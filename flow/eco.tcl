@@ -16,6 +16,10 @@
 # 70% of its first pass.
 
 source flow/common.tcl
+# The ECO stages' own settings, where the level has them
+if {[info exists ::env(RFE_ECO_SETTINGS)]} {
+  source $::env(RFE_ECO_SETTINGS)
+}
 
 # ----------------------------------------------------------------------
 # Database and both corners
@@ -172,12 +176,10 @@ set hold_reserve [expr {[info exists ::env(RFE_ECO_HOLD_RESERVE)] ? $::env(RFE_E
 # The ECO's own timing read setup 9.4 ps better than the sign-off's in
 # run B9 (+3.1 ps against -6.3 ps), so it repairs to a margin of 15 ps
 set setup_target [expr {[info exists ::env(RFE_ECO_SETUP_MARGIN)] ? $::env(RFE_ECO_SETUP_MARGIN) : 15}]
-for {set round 1} {$round <= $max_rounds} {incr round} {
-  set ends [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 \
-    -slack_max $setup_target]
-  if {[llength $ends] == 0} {
-    break
-  }
+# Each cell on the paths to the given ends takes the next faster flavour
+# where its own hold slack keeps hold_reserve. Returns the count.
+proc setup_swaps {ends} {
+  global tried swaps hold_reserve
   set endpoints {}
   foreach end $ends {
     lappend endpoints [get_property $end endpoint]
@@ -202,12 +204,62 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
     lappend swaps [list [$inst getName] [[$inst getMaster] getName]]
     puts "  [$inst getName]: $from to [[$inst getMaster] getName] for setup"
   }
-  incr swapped [llength $chosen]
+  return [llength $chosen]
+}
+
+for {set round 1} {$round <= $max_rounds} {incr round} {
+  set ends [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 \
+    -slack_max $setup_target]
+  if {[llength $ends] == 0} {
+    break
+  }
+  set count [setup_swaps $ends]
+  incr swapped $count
   lassign [slacks] setup tns hold_ss hold_ff
   puts [format "Setup round %d: %d cells swapped, setup %.1f ps (TNS %.1f ps), hold %.1f ps (SS), %.1f ps (FF)" \
-    $round [llength $chosen] $setup $tns $hold_ss $hold_ff]
-  if {[llength $chosen] == 0} {
+    $round $count $setup $tns $hold_ss $hold_ff]
+  if {$count == 0} {
     break
+  }
+}
+
+# Inputs of hardened blocks: a block's timing view holds a setup time for
+# each input pin, and flat timing of both netlists read the top's paths
+# into the tile further short than that view did: -18.8 ps at SS from a
+# tile gate's enable register through pix_out_ready to a clock gate's
+# enable inside tile 4, where the view gave the pin a positive slack
+# (runs B13 and E9). Where the settings give eco_block_input_setup_margin
+# (ps), the paths to those pins are swapped up to that margin as well.
+if {[info exists eco_block_input_setup_margin] && [llength [hard_blocks]] > 0} {
+  set block_inputs {}
+  foreach block_view [hard_blocks] {
+    foreach cell [get_cells -quiet -filter "ref_name==[dict get $block_view name]"] {
+      set inst [sta::sta_to_db_inst $cell]
+      foreach pin [get_pins -of_objects $cell -filter "direction==input"] {
+        # Clock pins are the tree's, not the ECO's
+        set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
+        if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+          continue
+        }
+        lappend block_inputs $pin
+      }
+    }
+  }
+  puts "Hardened block input pins: [llength $block_inputs], setup margin $eco_block_input_setup_margin ps"
+  for {set round 1} {$round <= $max_rounds} {incr round} {
+    set ends [find_timing_paths -to $block_inputs -path_delay max -group_path_count 500 \
+      -endpoint_path_count 1 -slack_max $eco_block_input_setup_margin]
+    if {[llength $ends] == 0} {
+      break
+    }
+    set count [setup_swaps $ends]
+    incr swapped $count
+    lassign [slacks] setup tns hold_ss hold_ff
+    puts [format "Block input round %d: %d ends under the margin, %d cells swapped, setup %.1f ps (TNS %.1f ps), hold %.1f ps (SS), %.1f ps (FF)" \
+      $round [llength $ends] $count $setup $tns $hold_ss $hold_ff]
+    if {$count == 0} {
+      break
+    }
   }
 }
 
