@@ -145,6 +145,10 @@ E9   top    ECO                14.8      0.0        -5.8       n/a       n/a    
 S10  top    sign-off           11.0      n/a        -5.8       0         0        9633.7      `top_route_seventh.rst`_
 S11  top    sign-off, clocks   n/a       n/a        n/a        n/a       n/a      n/a         `top_route_seventh.rst`_
 R17  top    global route *     -26.0     n/a        -2.5       0         not      n/a         `top_route_seventh.rst`_
+H1   top    hold buffers *     stopped   stopped    stopped    n/a       1079     n/a         `top_route_eighth.rst`_
+E10  top    ECO                14.8      0.0        -5.8       n/a       n/a      n/a         `top_route_eighth.rst`_
+H2   top    hold buffers *     stopped   stopped    stopped    n/a       944      n/a         `top_route_eighth.rst`_
+S12  top    sign-off           S12SETUP  n/a        -5.8       0         0        S12AREA     `top_route_eighth.rst`_
 ===  =====  =================  ========  =========  =========  ========  =======  ==========  ============================
 
 Run R12 (marked \*) was ended by a machine stop in its detailed route,
@@ -159,7 +163,12 @@ its slack is after the stage's two hold rounds. Run C30 was a trial by
 hand with two threads outside the build folder. The ECO's figures (E9)
 count the ready margin too; sign-off's (S10) do not. Run R17 (marked
 \*) was a trial of the routing stage by hand, stopped in its second
-hold round; its slack is at global route before repair.
+hold round; its slack is at global route before repair. Runs H1 and H2
+(marked \*) are the hold buffer stage on the routed top: H1 a trial by
+hand, stopped in its detailed route's 0th iteration, H2 through make,
+stopped by the router (DRT-1231) in its 2nd iteration; their DRC column
+is the router's count when they stopped. Sign-off run S12 is on run
+E10's database, which the hold stage, now off, passed through.
 
 2. Cell counts
 ==============
@@ -232,6 +241,7 @@ the top, which have an asynchronous reset and no scan twin.
 .. _top_route_sixth.rst: top_route_sixth.rst
 .. _top_macro_clock.rst: top_macro_clock.rst
 .. _top_route_seventh.rst: top_route_seventh.rst
+.. _top_route_eighth.rst: top_route_eighth.rst
 
 4. Early sign-off
 =================

@@ -31,7 +31,7 @@ rfe_top,exceptions,13
 rfe_top,hold_slack_ns,-0.005775
 rfe_top,max_delays_ns,1
 rfe_top,period_ns,1
-rfe_top,power_mw,232.249
+rfe_top,power_mw,232.25
 rfe_top,setup_slack_ns,0.010976
 rfe_top,synth_cells,39069
 rfe_top,timed_endpoints,54255

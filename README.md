@@ -25,17 +25,22 @@ The design is **not signed off** as a whole. The tile is: its whole
 sign-off run ends in SIGNOFF PASS (run B13, with the clock balance step;
 runs B11 and B12 before it). The top is routed and streamed to GDS from
 make on its own clock distribution, against run B13's tile views (runs
-P24, C31, R16, E9). Its whole sign-off run (S10) misses hold by 5.8 ps
-at FF at 27 endpoints, tile output pins into the top's registers beside
-them, in both modes; setup is met (+11.0 ps), clock slew (46.4 ps at
-TT) and port skew (37.1 ps) pass, and the clocks and record checks
-failed only on pending rows of run S9 under which nothing failed any
-more, which are now removed. The project's skew script finds the top's registers within 74.3 ps at SS (bound 100 ps)
-and flat timing misses setup by 18.8 ps and hold by 13.3 ps.
+P24, C31, R16, E10). Its whole sign-off run (S12) ends in SIGNOFF OPEN:
+every check passes but slack, whose one miss stands on the pending
+list, hold -5.8 ps at FF at 27 endpoints in both modes, tile output pins
+wired straight to the top's registers beside them; setup is met
+(+11.0 ps, on the input port path `s_axis_tdata[175]` into the splitter). A hold buffer stage on the routed top
+(`flow/eco_hold.tcl`) stopped in its detailed route (run H2) and is off.
+The project's skew script finds the top's registers within 74.3 ps at SS
+(bound 100 ps). Flat timing now meets setup on every path across a
+tile's edge (+1.4 ps; -18.8 ps in E9), and misses setup by 2.0 ps on an
+input port path of the top and hold by 13.3 ps on the tile output paths.
 
-The top's figures below come from runs P24 to S10 and the project's
-scripts on them, made on commit `cd9eda3` with the tile's views and GDS
-of run B13 held as they were (record `top_route_seventh.rst`). The
+The top's figures below come from runs P24 to S12 and the project's
+scripts on them: the stages up to run R16 were made on commit `cd9eda3`,
+the swap ECO (E10), the final stage, sign-off run S12 and the scripts on
+commit `d26ecf4`, with the tile's views and GDS of run B13 held as they
+were (records `top_route_seventh.rst` and `top_route_eighth.rst`). The
 tile's figures come from run B13, rebuilt with eight threads on commit
 `44504e1` to the same figures and signed off again there (record
 `top_route_sixth.rst`, section 7). The tile's routing stage has not
@@ -48,7 +53,7 @@ from earlier commits. runs/ records each run.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Tile throughput | at most 20 cycles a block | 17.45 | B13 sign-off, bench |
-| Top throughput, eight tiles | at most 20 cycles a block | 19.42 (600-bit blocks) | S10, bench |
+| Top throughput, eight tiles | at most 20 cycles a block | 19.42 (600-bit blocks) | S12, bench |
 | Latency, last beat to first pixel | at most 24 cycles | 22 | B13 sign-off, bench |
 | Tile sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 28 checks, setup +16.2 ps, hold +3.1 ps | B13 |
 | Tile routing, DRC, LVS, RTL and netlist equivalence | clean | pass | B13 |
@@ -57,26 +62,26 @@ from earlier commits. runs/ records each run.
 | Standby, enabled idle tile | at most 12% of full-load cell power | 3.51% (0.744 of 21.190 mW) | B13, `make power-tile` |
 | Skew within a tile | at most 80 ps | 47.5 ps at SS, 43.7 ps at FF (core_clk; 162.2 ps in B12) | B13, `make tile-skew` |
 | Port registers' skew, tile | signoff's bound (50 ps) | 28.4 ps | B13 |
-| Top routed | routed, GDS | **1 router violation** (M2 spacing, a gate copy's clock net to VSS, as in R13), no global-route overflow, GDS written by `make top-final` | R16 |
-| Top timing, sign-off, func | setup and hold met | setup met (S9: -17.5 ps); **hold -5.8 ps** (FF; 27 of 25,772 endpoints, 61.6 ps in all, tile output pins into the top's registers, `g_tile[3].u_tile/pix_out_data[84]` to its output stream's skid entry) | S10 |
-| Top timing, sign-off, shift | setup and hold met | setup met; **hold -5.8 ps** at FF at the same endpoints (27 of 25,844) | S10 |
-| Top clock slew at TT | at most 60 ps | 46.4 ps, at one of tile 3's output stream registers (84.7 ps in S9) | S10 |
-| Port registers' skew, top | signoff's bound (50 ps) | 37.1 ps at SS, `u_splitter.head[90]` (52.7 ps in S9) | S10 |
-| Top slew | at most 320 ps | no pin over (electrical passes) | S10 |
-| Top LVS, DRC, equivalence, IR drop | clean, IR drop at most 2.0% | LVS, DRC (355 sampled windows) and equivalence pass; IR drop 1.834% (VSS), 1.799% (VDD), with the tiles' power | S10 |
-| Skew, top registers | at most 100 ps | 74.3 ps (core_clk), 44.9 ps (ring_clk) at SS; 64.0 and 10.4 ps at FF (133.4 and 128.9 ps at SS in S9) | E9, `make top-skew` |
-| Skew across levels | at most 100 ps | 90.6 ps (core_clk, SS), 74.0 ps (FF); ring_clk 48.6 ps (SS), 17.7 ps (FF) | E9, B13, `make top-skew` |
-| Flat timing, both netlists and SPEFs | setup and hold met | **setup -18.8 ps** (SS, across the tile's edge, `g_tile[4].gate_enable` to a clock gate in tile 4), **hold -13.3 ps** (FF, tile 3's `pix_out_data[84]` into the skid entry) | E9, B13, `make flat-timing` |
+| Top routed | routed, GDS | **1 router violation** (M2 spacing, a gate copy's clock net to VSS, as in R13), no global-route overflow, GDS written by `make top-final`; the sign-off's DRC passes on the 355 of 1,775 windows that it samples | R16, E10, S12 |
+| Top timing, sign-off, func | setup and hold met | setup +11.0 ps (SS; S9: -17.5 ps); **hold -5.8 ps** (FF; 27 of 25,772 endpoints, 61.6 ps in all, tile output pins into the top's registers, `g_tile[3].u_tile/pix_out_data[84]` to its output stream's skid entry) | S12 (S10 the same) |
+| Top timing, sign-off, shift | setup and hold met | setup met; **hold -5.8 ps** at FF at the same endpoints (27 of 25,844) | S12 |
+| Top clock slew at TT | at most 60 ps | 46.4 ps, at one of tile 3's output stream registers (84.7 ps in S9) | S12 |
+| Port registers' skew, top | signoff's bound (50 ps) | 37.1 ps at SS, `u_splitter.head[90]` (52.7 ps in S9) | S12 |
+| Top slew | at most 320 ps | no pin over (electrical passes; 281 ps at SS at worst) | S12 |
+| Top LVS, DRC, equivalence, IR drop | clean, IR drop at most 2.0% | LVS, DRC (355 sampled windows) and equivalence pass; IR drop 1.834% (VSS), 1.799% (VDD), with the tiles' power | S12 |
+| Skew, top registers | at most 100 ps | 74.3 ps (core_clk), 44.9 ps (ring_clk) at SS; 64.0 and 10.4 ps at FF (133.4 and 128.9 ps at SS in S9) | E10, `make top-skew` |
+| Skew across levels | at most 100 ps | 90.6 ps (core_clk, SS), 74.0 ps (FF); ring_clk 48.6 ps (SS), 17.7 ps (FF) | E10, B13, `make top-skew` |
+| Flat timing, both netlists and SPEFs | setup and hold met | **setup -2.0 ps** (SS, the top's input port path `s_axis_tdata[175]` into the splitter; across the tiles' edges +1.4 ps, -18.8 ps in E9), **hold -13.3 ps** (FF, tile 3's `pix_out_data[84]` into the skid entry) | E10, B13, `make flat-timing` |
 | Tile cells | about 27,000 (ceiling 54,000) | **49,665** | B10 synthesis |
-| Top's own cells | about 13,000 (ceiling 39,000 in the sign-off's count) | 36,872, buffers and ties aside (39,559 in S7) | S10 |
-| SLVT share | at most 32% | 8.90% of 514,771 cells (top 9.80%, tile 8.76%) | E9, B13, `make slvt-share` |
-| Scan shift | every chain shifts | tile: 9 chains pass, a cut chain fails; top: 84 chains pass (2,174 cycles, E9) | `make scan-sim-tile`, `scan-sim-top` |
-| Coverage | 90% of lines and branches | tile 96.78% / 96.04%, top 96.97% / 96.53% | B13, S10 |
+| Top's own cells | about 13,000 (ceiling 39,000 in the sign-off's count) | 36,872, buffers and ties aside (39,559 in S7) | S12 |
+| SLVT share | at most 32% | 8.90% of 514,771 cells (top 9.81%, tile 8.76%) | E10, B13, `make slvt-share` |
+| Scan shift | every chain shifts | tile: 9 chains pass, a cut chain fails; top: 84 chains pass (2,174 cycles, E10) | `make scan-sim-tile`, `scan-sim-top` |
+| Coverage | 90% of lines and branches | tile 96.78% / 96.04%, top 96.97% / 96.53% | B13, S12 |
 | Mutants, tile | 26 of 30, 14 of 20 | 26 of 30, 16 of 20; the 8 survivors analysed, none reachable by a port test | B13, V10 |
-| Mutants, top | 26 of 30, 14 of 20 | 29 of 30, 17 of 20; the same 4 survivors as S7, analysed, none reachable by a port test | S10, V12 |
-| Full load, top and 8 tiles at TT | | 215.6 mW (top's own cells 46.1 mW, one tile 21.19 mW) | E9, B13, `make power-top` |
-| 4K video on two tiles | at most 18% of full-load cell power | 13.85% (29.86 of 215.62 mW) | E9, B13, `make power-top` |
-| IR sum of both levels | at most 2.4% at peak load | 2.176% (tile 0.341%, top 1.834%) | B13, S10, `make ir-sum` |
+| Mutants, top | 26 of 30, 14 of 20 | 29 of 30, 17 of 20; the same 4 survivors as S7, analysed, none reachable by a port test | S12, V12 |
+| Full load, top and 8 tiles at TT | | 215.6 mW (top's own cells 46.1 mW, one tile 21.19 mW) | E10, B13, `make power-top` |
+| 4K video on two tiles | at most 18% of full-load cell power | 13.85% (29.87 of 215.63 mW) | E10, B13, `make power-top` |
+| IR sum of both levels | at most 2.4% at peak load | 2.176% (tile 0.341%, top 1.834%) | B13, S12, `make ir-sum` |
 
 ## Closed
 
@@ -100,7 +105,7 @@ from earlier commits. runs/ records each run.
   is met at both corners (+16.4 ps at SS, +2.1 ps at FF in run C31); the
   clock tree stage also repairs the reset
   ports' removal in shift (record `top_route_third.rst`).
-- The top's skew (`make top-skew` on run E9): 74.3 ps (core_clk) and
+- The top's skew (`make top-skew` on runs E9 and E10): 74.3 ps (core_clk) and
   44.9 ps (ring_clk) at SS within the top, 90.6 ps and 48.6 ps across
   levels, against 100 ps (133.4 ps and 128.9 ps in S9). Registers more
   than 30 ps ahead of their clock's mean get a run of pad buffers of
@@ -130,8 +135,8 @@ from earlier commits. runs/ records each run.
   (runs V11 and V12, record `top_mutant_tests.rst`).
 - Power at TT on the final netlists with extracted parasitics: tile
   standby 3.51% of full load (run B13), 4K video on two tiles 13.85% of
-  full load (run E9). The IR sum of both levels is 2.176% against 2.4%
-  (`make ir-sum` on runs B13 and S10).
+  full load (runs E9 and E10). The IR sum of both levels is 2.176% against 2.4%
+  (`make ir-sum` on runs B13 and S12).
 - RTL freeze at `34825f1`, declared here and in the specification,
   section 11. Coverage runs in CI. The later RTL changes each stand in a
   run record with the report line that asked for them; the last is the
@@ -145,40 +150,51 @@ from earlier commits. runs/ records each run.
 - The input stream's port paths into the splitter's input slice meet
   setup (S8's -33.6 ps path), since the slice's data registers are fixed
   beside their pins (record `top_route_sixth.rst`).
+- Setup across the tiles' edges in flat timing (-18.8 ps into a clock
+  gate's enable inside tile 4 and -7.5 ps into tile 3's parser in E9,
+  +1.4 ps at worst in E10): the swap ECO holds the paths into the tiles'
+  input pins to 50 ps of setup in the top's own timing, where flat
+  timing read about 40 ps less (record `top_route_eighth.rst`).
 - The route stage's hold repair at the top runs in minutes: the margin on
   placement parasitics, then the endpoints under zero on global-route
   parasitics (runs R11 to R13).
 
 ## Open items
 
-- Top: its whole sign-off run (run S10, `signoff run
-  signoff/rfe_top.toml -j 10 --record`) ends in SIGNOFF FAIL: 27
-  checks pass, slack is open, and clocks and record failed only on
-  their pending rows of run S9, under which nothing failed; those rows
-  are removed, and `--record` wrote the run's 20 figures to
-  `runs/signoff.csv`. With the rows removed, `signoff run
-  signoff/rfe_top.toml --only clocks` (run S11) passes the clocks check,
-  16 of 16 items, in SIGNOFF PARTIAL; no whole run has been made with
-  the list as it now stands.
+- Top: its whole sign-off run (run S12, `signoff run
+  signoff/rfe_top.toml -j 10 --record`) ends in SIGNOFF OPEN: 28
+  checks pass, and slack is open on its pending row; `--record` wrote
+  the run's figures to `runs/signoff.csv`.
   - Hold misses by 5.8 ps at FF at 27 endpoints in both modes (61.6 ps
-    in all). Of the 23 that a probe script listed, 22 are tile output
-    pins into the registers beside them at the top (tiles 3 and 4's
-    `pix_out_data` into their output streams' skid entries, tile 4's
+    in all), as in S10. Of the 23 that a probe script listed, 22 are tile
+    output pins into the registers beside them at the top (tiles 3 and
+    4's `pix_out_data` into their output streams' skid entries, tile 4's
     `halo_wr_data` into `ram_wdata`), with no cell between the pin and
-    the register, so the ECO's threshold swaps cannot reach them; one is
-    a scan input behind two hold buffers. The routing stage's second hold round repairs to zero on
-    global-route parasitics, and hold at FF then read -12.6 ps on
-    extracted parasitics (run R16). A margin of 8 ps in that round found
-    295 endpoints under it and inserted 8 buffers in 32 minutes in the
-    incremental global router before it was stopped (trial R17). A hold
-    buffer at each of these inputs needs a routing ECO, or a margin in
-    the first round on placement parasitics; neither has been run.
-- Flat timing of both netlists (`make flat-timing` on runs B13 and E9):
-  setup -18.8 ps at SS across the tile's edge, from tile 4's gate
-  enable register `g_tile[4].gate_enable` to a clock gate inside the
-  tile, and -7.5 ps from tile 3's block slice flag `slice_busy` into the
-  tile's parser; hold -13.3 ps at FF on the tile output paths above.
-  The top's run with the tile's views sees neither setup path.
+    the register; one is a scan input behind two hold buffers. A probe
+    that swapped each capture register to RVT or SLVT, or its leaf clock
+    buffer to SLVT, gained 3.6 ps at best, so these paths need a cell.
+    The hold buffer stage (`flow/eco_hold.tcl`, run H2) put 261 buffers
+    at 203 endpoints, to 3 ps of margin and 12 ps on paths from a tile's
+    output pin; its detailed route took 40 minutes an iteration over the
+    whole die, stood at 966 violations (M1 and M2 spacing) after its 1st
+    iteration, and stopped in its 2nd with DRT-1231 on a scan enable pin
+    that the ECO had not touched. It is off at the top; what a second
+    attempt would try is in record `top_route_eighth.rst`, section 4.
+    The routing stage's second hold round repairs to zero on global-route
+    parasitics, and hold at FF then read -12.6 ps on extracted
+    parasitics (run R16); a margin of 8 ps there was too slow (trial R17).
+- Flat timing of both netlists (`make flat-timing` on runs B13 and E10):
+  hold -13.3 ps at FF on the tile output paths above, up to 7.5 ps worse
+  than the top's timing on the tile's views. Setup -2.0 ps at SS on the
+  top's own input port path `s_axis_tdata[175]` to
+  `u_splitter.head[211]`, which sign-off reads at +11.0 ps: the
+  port's input delay is set at the mean clock arrival (`at_mean_arrival`),
+  which the flat netlist takes over the tiles' registers as well (824.4
+  ps at the reference register there). Every path across a tile's edge
+  meets setup (+1.4 ps at worst, -18.8 ps in E9): the swap ECO now holds
+  the paths into the tiles' input pins to 50 ps of setup in the top's
+  own timing, since flat timing read them about 40 ps worse (section 2
+  of record `top_route_eighth.rst`).
 - The top's routing stage takes 3.0 hours on eight threads (R16, 10,813
   s), with no global-route overflow: 46.7 and 54.9 minutes in the
   detailed router's first two iterations, and about 47 minutes in the
@@ -198,10 +214,10 @@ from earlier commits. runs/ records each run.
   exactly 640 bits the link itself needs 20.04 cycles a received block
   (specification, section 6.2).
 - CI passed 16 of 16 steps on a fresh clone of `113305c` (`bash .ci/run`
-  with an empty HOME, 2,887 s, on four cores beside sign-off run S10),
-  and on `2c9b64c` before it (2,699 s). The commits after `113305c`
-  change the documents, the run records, `runs/signoff.csv` and the
-  pending list; CI was not run on them.
+  with an empty HOME, 2,887 s). It has not yet been run on `d26ecf4`,
+  which changes the flow's ECO stages; the commits between them change
+  the documents, the run records, `runs/signoff.csv` and the pending
+  list.
 
 ## Layout of the repository
 
