@@ -213,11 +213,10 @@ from earlier commits. runs/ records each run.
 - The top workload is run at 600 bits a block on 32-block stripes. At
   exactly 640 bits the link itself needs 20.04 cycles a received block
   (specification, section 6.2).
-- CI passed 16 of 16 steps on a fresh clone of `113305c` (`bash .ci/run`
-  with an empty HOME, 2,887 s). It has not yet been run on `d26ecf4`,
-  which changes the flow's ECO stages; the commits between them change
-  the documents, the run records, `runs/signoff.csv` and the pending
-  list.
+- CI passed 16 of 16 steps on a fresh clone of `d26ecf4` (`bash .ci/run`
+  with an empty HOME, 2,517 s), and on `113305c` before it (2,887 s).
+  The commits after `d26ecf4` change the documents, the run records,
+  `runs/signoff.csv` and the pending list; CI was not run on them.
 
 ## Layout of the repository
 
@@ -249,6 +248,7 @@ platform of OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`.
 | `make tile` / `make top` | each level through placement, saved after every stage under `build/` |
 | `make tile-final` / `make top-final` | clock tree, routing, timing ECO, fill and GDS |
 | `make tile-final-views` | the tile's LEF and Liberty views of the routed database |
+| `make top-hold` | the top's hold buffer stage (`flow/eco_hold.tcl`), which passes the database through while `flow/config/rfe_top_eco.tcl` sets no margin |
 | `make signoff` | every level rebuilt to GDS, both sign-off runs and the project's scripts (`scripts/signoff.sh`) |
 | `make handoff` | the hand-off views of both levels in `build/handoff` |
 | `make tile-skew`, `scan-sim-tile`, `slvt-share`, `flat-timing`, `power`, `gds-cover-tile` | the project's own checks, each with a `-bad` target that must fail |
