@@ -5,7 +5,7 @@
 STAGE_TIME := /usr/bin/time -f "stage time %e s, peak memory %M kB"
 
 .PHONY: tile-stitch tile-cts tile-route tile-eco tile-final tile-scan-sim tile-final-views tile-reports tile-skew
-.PHONY: top-stitch top-cts top-route top-eco top-hold top-final top-scan-sim top-reports top-skew
+.PHONY: top-stitch top-cts top-route top-eco top-hold top-post top-final top-scan-sim top-reports top-skew
 
 tile-stitch:      $(T)/6_stitch.odb
 tile-cts:         $(T)/7_cts.odb
@@ -86,6 +86,7 @@ top-cts:       $(P)/7_cts.odb
 top-route:     $(P)/8_route.odb
 top-eco:       $(P)/8_eco.odb
 top-hold:      $(P)/8_hold.odb
+top-post:      $(P)/8_post.odb
 top-final:     $(P)/9_final.gds
 top-scan-sim:  $(P)/6_scan_sim.log
 top-reports:   $(P)/7_cts_SS.rpt $(P)/7_cts_FF.rpt $(P)/8_route_SS.rpt $(P)/8_route_FF.rpt
@@ -122,17 +123,25 @@ $(P)/8_eco.stamp: $(P)/8_route.odb flow/eco.tcl flow/eco_apply.tcl $(COMMON) $(T
 $(P)/8_eco.odb: $(P)/8_eco.stamp
 	$(call run_logged,openroad,$(TOP_FINAL_ENV) RFE_IN=$(P)/8_route.odb RFE_ECO_SETTINGS=$(TOP_ECO_SETTINGS) RFE_OUT=$@ $(STAGE_TIME) $(OPENROAD) flow/eco.tcl)
 
-# Hold buffers where swaps could not mend hold, with the changed nets
-# routed again (eco_hold.tcl), on the swap ECO's parasitics
+# Hold buffers where swaps could not mend hold, with the changed nets or
+# every net routed again (eco_hold.tcl), on the swap ECO's parasitics
 $(P)/8_hold.stamp: $(P)/8_eco.odb flow/eco_hold.tcl $(COMMON) $(TOP_SETTINGS) $(TOP_VIEW_SETTINGS) $(TOP_ECO_SETTINGS) constraints/rfe_top.sdc FORCE
 	$(content_stamp)
 $(P)/8_hold.odb: $(P)/8_hold.stamp
 	$(call run_logged,openroad,$(TOP_FINAL_ENV) RFE_IN=$(P)/8_eco.odb RFE_SPEF=$(P)/8_eco.spef RFE_ECO_SETTINGS=$(TOP_ECO_SETTINGS) RFE_OUT=$@ $(STAGE_TIME) $(OPENROAD) flow/eco_hold.tcl)
 
-$(P)/9_final.stamp: $(P)/8_hold.odb $(T)/9_final.gds flow/finish.tcl $(COMMON) $(TOP_SETTINGS) $(TOP_VIEW_SETTINGS) FORCE
+# The swap ECO once more, on the hold stage's routing: with the top
+# routed again in whole there, the first swaps were chosen on wires that
+# no longer stand. It passes the database through where timing is met.
+$(P)/8_post.stamp: $(P)/8_hold.odb flow/eco.tcl flow/eco_apply.tcl $(COMMON) $(TOP_SETTINGS) $(TOP_VIEW_SETTINGS) $(TOP_ECO_SETTINGS) constraints/rfe_top.sdc FORCE
+	$(content_stamp)
+$(P)/8_post.odb: $(P)/8_post.stamp
+	$(call run_logged,openroad,$(TOP_FINAL_ENV) RFE_IN=$(P)/8_hold.odb RFE_ECO_SETTINGS=$(TOP_ECO_SETTINGS) RFE_OUT=$@ $(STAGE_TIME) $(OPENROAD) flow/eco.tcl)
+
+$(P)/9_final.stamp: $(P)/8_post.odb $(T)/9_final.gds flow/finish.tcl $(COMMON) $(TOP_SETTINGS) $(TOP_VIEW_SETTINGS) FORCE
 	$(content_stamp)
 $(P)/9_final.odb $(P)/9_final.def $(P)/9_final.v $(P)/9_final.gds $(P)/9_final.spef &: $(P)/9_final.stamp
-	$(call run_logged,openroad,$(TOP_FINAL_ENV) RFE_IN=$(P)/8_hold.odb RFE_OUT=$(P)/9_final.odb $(STAGE_TIME) $(OPENROAD) flow/finish.tcl)
+	$(call run_logged,openroad,$(TOP_FINAL_ENV) RFE_IN=$(P)/8_post.odb RFE_OUT=$(P)/9_final.odb $(STAGE_TIME) $(OPENROAD) flow/finish.tcl)
 
 $(P)/7_cts_%.rpt: $(P)/7_cts.odb flow/report.tcl
 	$(call run_logged,openroad,$(TOP_FINAL_ENV) RFE_IN=$< RFE_CORNER=$* RFE_OUT=$@ $(OPENROAD) flow/report.tcl)

@@ -148,7 +148,7 @@ R17  top    global route *     -26.0     n/a        -2.5       0         not    
 H1   top    hold buffers *     stopped   stopped    stopped    n/a       1079     n/a         `top_route_eighth.rst`_
 E10  top    ECO                14.8      0.0        -5.8       n/a       n/a      n/a         `top_route_eighth.rst`_
 H2   top    hold buffers *     stopped   stopped    stopped    n/a       944      n/a         `top_route_eighth.rst`_
-S12  top    sign-off           S12SETUP  n/a        -5.8       0         0        S12AREA     `top_route_eighth.rst`_
+S12  top    sign-off           11.0      n/a        -5.8       0         0        9633.7      `top_route_eighth.rst`_
 ===  =====  =================  ========  =========  =========  ========  =======  ==========  ============================
 
 Run R12 (marked \*) was ended by a machine stop in its detailed route,

@@ -12,10 +12,19 @@
 # -7.5 ps against +32.4 ps at tile 3's blk_in_valid (runs B13 and E9).
 set eco_block_input_setup_margin 50
 
-# Hold buffers on the routed top (eco_hold.tcl) are off: no margin is
-# set, so that stage passes the database through. Run H2, with margins
-# of 3 ps in general and 12 ps on paths launched by a tile's output pin
-# (flat timing read hold up to 7.5 ps worse there than the top's own
-# timing, runs B13 and E9), put 261 BUFx2 RVT buffers at 203 endpoints;
-# its detailed route stopped in its 2nd iteration after 104 minutes with
-# DRT-1231 on a pin that the ECO had not touched, at 944 violations.
+# Hold buffers on the routed top (eco_hold.tcl). Sign-off read hold
+# -5.8 ps at FF at 27 endpoints after the swap ECO, tile output pins
+# wired straight to the top's registers (run S12), and flat timing of
+# both netlists read up to 7.5 ps less than the top's timing on the
+# tile's view on such paths (runs B13 and E9): paths launched at a
+# tile's output pin are held to 10 ps, any other to 2 ps. Run H2, with
+# 3 ps and 12 ps and each buffer legalised beside its endpoint, stopped
+# in its detailed route (DRT-1231); each buffer now stands on free sites
+# of its own (eco_buffer_gap_sites).
+set eco_buffer_hold_margin       2
+set eco_buffer_block_hold_margin 10
+set eco_buffer_gap_sites         2
+# Run H3 put 204 buffers at 168 endpoints apart from every other cell
+# and stopped as H2 did, on the same pin, in the incremental route's 2nd
+# iteration: the top is routed again in whole after the buffers.
+set eco_buffer_reroute           all
