@@ -149,6 +149,8 @@ H1   top    hold buffers *     stopped   stopped    stopped    n/a       1079   
 E10  top    ECO                14.8      0.0        -5.8       n/a       n/a      n/a         `top_route_eighth.rst`_
 H2   top    hold buffers *     stopped   stopped    stopped    n/a       944      n/a         `top_route_eighth.rst`_
 S12  top    sign-off           11.0      n/a        -5.8       0         0        9633.7      `top_route_eighth.rst`_
+E11  top    ECO                14.8      0.0        -5.8       n/a       n/a      n/a         `top_route_ninth.rst`_
+H3   top    hold buffers *     stopped   stopped    stopped    n/a       927      n/a         `top_route_ninth.rst`_
 ===  =====  =================  ========  =========  =========  ========  =======  ==========  ============================
 
 Run R12 (marked \*) was ended by a machine stop in its detailed route,
@@ -168,7 +170,8 @@ hold round; its slack is at global route before repair. Runs H1 and H2
 hand, stopped in its detailed route's 0th iteration, H2 through make,
 stopped by the router (DRT-1231) in its 2nd iteration; their DRC column
 is the router's count when they stopped. Sign-off run S12 is on run
-E10's database, which the hold stage, now off, passed through.
+E10's database, which the hold stage, then off, passed through. Run E11
+repeated E10 to the same swaps; run H3 (marked \*) stopped as H2 did.
 
 2. Cell counts
 ==============
@@ -242,6 +245,7 @@ the top, which have an asynchronous reset and no scan twin.
 .. _top_macro_clock.rst: top_macro_clock.rst
 .. _top_route_seventh.rst: top_route_seventh.rst
 .. _top_route_eighth.rst: top_route_eighth.rst
+.. _top_route_ninth.rst: top_route_ninth.rst
 
 4. Early sign-off
 =================

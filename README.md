@@ -30,7 +30,12 @@ every check passes but slack, whose one miss stands on the pending
 list, hold -5.8 ps at FF at 27 endpoints in both modes, tile output pins
 wired straight to the top's registers beside them; setup is met
 (+11.0 ps, on the input port path `s_axis_tdata[175]` into the splitter). A hold buffer stage on the routed top
-(`flow/eco_hold.tcl`) stopped in its detailed route (run H2) and is off.
+(`flow/eco_hold.tcl`) stopped in its incremental detailed route with
+DRT-1231 twice, on a pin that it had not touched (runs H2 and H3). From
+commit `889a246` on it places its buffers apart from every other cell
+and routes the whole top again after them, and a second swap ECO
+(`make top-post`) follows it; the figures on this page predate that
+change and come from the database without hold buffers.
 The project's skew script finds the top's registers within 74.3 ps at SS
 (bound 100 ps). Flat timing now meets setup on every path across a
 tile's edge (+1.4 ps; -18.8 ps in E9), and misses setup by 2.0 ps on an
