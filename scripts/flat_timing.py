@@ -188,25 +188,76 @@ def main():
             if not rows:
                 fail(f"no path crosses a tile boundary for {check} at {corner}")
             figures[f"crossing_{check}"] = rows
+        # Port paths against the top's own reference register, and the
+        # worst path between registers
+        references = section(lines, "port reference")
+        if references is None:
+            fail(f"no port reference section at {corner}")
+        figures["references"] = []
+        for line in references:
+            match = re.match(r"^port_reference (\S+) (\S+) (-?[\d.]+) (\S+) (-?[\d.]+) (-?[\d.]+) (-?[\d.]+) (\d+)$",
+                             line)
+            if not match:
+                fail(f"unparsed line in port reference at {corner}: {line!r}")
+            figures["references"].append(match.groups())
+        if not figures["references"]:
+            fail(f"no clock's port reference at {corner}")
+        for check in ("setup", "hold"):
+            paths = section(lines, f"port {check}")
+            if paths is None:
+                fail(f"no port {check} section at {corner}")
+            rows = []
+            for line in paths:
+                match = re.match(r"^port (setup|hold) (-?[\d.]+) (-?[\d.]+) (\S+) (\S+)$", line)
+                if not match:
+                    fail(f"unparsed line in port {check} at {corner}: {line!r}")
+                rows.append((float(match.group(2)), float(match.group(3)), match.group(4), match.group(5)))
+            if not rows:
+                fail(f"no port path for {check} at {corner}")
+            figures[f"port_{check}"] = rows
+            registers = [line for line in lines if line.startswith(f"flat_registers_{check}_ps ")]
+            if len(registers) != 1 or len(registers[0].split()) != 4:
+                fail(f"no worst {check} path between registers at {corner}")
+            try:
+                figures[f"registers_{check}"] = float(registers[0].split()[1])
+            except ValueError:
+                fail(f"unparsed worst {check} path between registers at {corner}: {registers[0]!r}")
+            # Judged: ports by the moved slack, every other path as it stands
+            figures[f"judged_{check}"] = min(figures[f"registers_{check}"], rows[0][0])
         figures["unannotated"] = unannotated
         figures["worst_path"] = (ends["Startpoint"], ends["Endpoint"])
         figures["seconds"] = seconds
         results[corner] = figures
 
         for check in checks:
-            if figures[check] < 0:
-                failures.append(f"{check} slack {figures[check]:.1f} ps at {corner}")
+            if figures[f"judged_{check}"] < 0:
+                failures.append(f"{check} slack {figures[f'judged_{check}']:.1f} ps at {corner}")
 
     # Summary
     print()
-    print(f"{'corner':6s} {'setup ps':>9s} {'hold ps':>9s} {'cross setup':>12s} {'cross hold':>11s} "
-          f"{'unannotated':>11s} {'time s':>7s}")
+    # setup and hold: the judged figures; as read: the worst of every path
+    # with the port references as the flat session chose them
+    print(f"{'corner':6s} {'setup ps':>9s} {'hold ps':>9s} {'as read':>8s} {'as read':>8s} {'cross setup':>12s} "
+          f"{'cross hold':>11s} {'unannotated':>11s} {'time s':>7s}")
     for corner, checks in SESSIONS:
         figures = results[corner]
-        setup = f"{figures['setup']:9.1f}" if "setup" in checks else f"{'-':>9s}"
+        setup = f"{figures['judged_setup']:9.1f}" if "setup" in checks else f"{'-':>9s}"
+        raw_setup = f"{figures['setup']:8.1f}" if "setup" in checks else f"{'-':>8s}"
         cross_setup = f"{figures['crossing_setup'][0][0]:12.1f}" if "setup" in checks else f"{'-':>12s}"
-        print(f"{corner:6s} {setup} {figures['hold']:9.1f} {cross_setup} {figures['crossing_hold'][0][0]:11.1f} "
-              f"{figures['unannotated']:11d} {figures['seconds']:7.0f}")
+        print(f"{corner:6s} {setup} {figures['judged_hold']:9.1f} {raw_setup} {figures['hold']:8.1f} {cross_setup} "
+              f"{figures['crossing_hold'][0][0]:11.1f} {figures['unannotated']:11d} {figures['seconds']:7.0f}")
+    for corner, checks in SESSIONS:
+        print()
+        print(f"Port references at {corner} (clock, flat session's register and late arrival ps, "
+              f"the top's own and late arrival ps, late and early move ps, registers outside the tiles)")
+        for row in results[corner]["references"]:
+            print("  " + "  ".join(row))
+        for check in checks:
+            print()
+            print(f"Worst {check} port paths at {corner} (moved, as read); worst between registers "
+                  f"{results[corner][f'registers_{check}']:.1f} ps")
+            for moved, slack, start, end in results[corner][f"port_{check}"][:5]:
+                print(f"  {moved:9.1f} {slack:9.1f}  {start}  ->  {end}")
     for corner, checks in SESSIONS:
         if "setup" in checks:
             start, end = results[corner]["worst_path"]
