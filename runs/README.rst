@@ -151,6 +151,11 @@ H2   top    hold buffers *     stopped   stopped    stopped    n/a       944    
 S12  top    sign-off           11.0      n/a        -5.8       0         0        9633.7      `top_route_eighth.rst`_
 E11  top    ECO                14.8      0.0        -5.8       n/a       n/a      n/a         `top_route_ninth.rst`_
 H3   top    hold buffers *     stopped   stopped    stopped    n/a       927      n/a         `top_route_ninth.rst`_
+E12  top    ECO                14.8      0.0        -5.8       n/a       n/a      n/a         `top_route_ninth.rst`_
+H4   top    hold buffers       14.1      0.0        -0.9       n/a       1        n/a         `top_route_ninth.rst`_
+E13  top    ECO                12.3      0.0        -0.9       n/a       n/a      n/a         `top_route_ninth.rst`_
+S13  top    sign-off *         9.0       n/a        1.9        n/a       n/a      n/a         `top_route_ninth.rst`_
+S14  top    sign-off           9.0       n/a        1.9        0         0        9648.5      `top_route_ninth.rst`_
 ===  =====  =================  ========  =========  =========  ========  =======  ==========  ============================
 
 Run R12 (marked \*) was ended by a machine stop in its detailed route,
@@ -172,6 +177,12 @@ stopped by the router (DRT-1231) in its 2nd iteration; their DRC column
 is the router's count when they stopped. Sign-off run S12 is on run
 E10's database, which the hold stage, then off, passed through. Run E11
 repeated E10 to the same swaps; run H3 (marked \*) stopped as H2 did.
+Run E12 repeated E10 again on 14 threads. Run H4 routed the whole top
+again after its buffers; its slack is as run E13 read it on H4's own
+extraction before swapping. Sign-off run S14 is on E13's database; a
+whole run before it on the same database (S13, marked \*) was stopped at its
+slack check, which passed every item and failed only for the pending
+row that then stood under it.
 
 2. Cell counts
 ==============

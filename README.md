@@ -17,48 +17,49 @@ window network red, lanes purple, ring node cyan, pins on the east edge.
 
 ![Routed top](doc/images/top_routed.png)
 
-The routed top of run R16 (as signed off in run S10), drawn by
-`make picture-top`: the eight tiles in two columns, the spine between
-them.
+The routed top of run H4 with the swaps of run E13 (as signed off in
+run S14), drawn by `make picture-top`: the eight tiles in two columns,
+the spine between them.
 
-The design is **not signed off** as a whole. The tile is: its whole
-sign-off run ends in SIGNOFF PASS (run B13, with the clock balance step;
-runs B11 and B12 before it). The top is routed and streamed to GDS from
-make on its own clock distribution, against run B13's tile views (runs
-P24, C31, R16, E10). Its whole sign-off run (S12) ends in SIGNOFF OPEN:
-every check passes but slack, whose one miss stands on the pending
-list, hold -5.8 ps at FF at 27 endpoints in both modes, tile output pins
-wired straight to the top's registers beside them; setup is met
-(+11.0 ps, on the input port path `s_axis_tdata[175]` into the splitter). A hold buffer stage on the routed top
-(`flow/eco_hold.tcl`) stopped in its incremental detailed route with
-DRT-1231 twice, on a pin that it had not touched (runs H2 and H3). From
-commit `889a246` on it places its buffers apart from every other cell
-and routes the whole top again after them, and a second swap ECO
-(`make top-post`) follows it; the figures on this page predate that
-change and come from the database without hold buffers.
-The project's skew script finds the top's registers within 74.3 ps at SS
-(bound 100 ps). Flat timing now meets setup on every path across a
-tile's edge (+1.4 ps; -18.8 ps in E9), and misses setup by 2.0 ps on an
-input port path of the top and hold by 13.3 ps on the tile output paths.
+The design is **signed off** at both levels by the sign-off command:
+the tile's whole run ends in SIGNOFF PASS (run B13, with the clock
+balance step), and so does the top's (run S14, 29 checks pass). The top is
+routed and streamed to GDS from make on its own clock distribution,
+against run B13's tile views (runs P24, C31, R16, E12, H4, E13). Its
+hold misses of run S12 (-5.8 ps at FF at 27 tile output paths) are
+mended by the hold buffer stage (`flow/eco_hold.tcl`): 204 buffers at
+168 endpoints, each on free sites of its own, and the whole top routed
+again after them (run H4), then the swap ECO once more (run E13).
+Sign-off reads setup +9.0 ps at SS and hold +1.9 ps at FF.
 
-The top's figures below come from runs P24 to S12 and the project's
+One project check stays open: flat timing of both netlists with each
+level's SPEF misses hold by 2.2 ps at FF on five tile output paths
+(-13.3 ps before), which sign-off reads at +1.9 ps or more on the
+tile's views; it meets setup (+1.8 ps at SS), with the top's port paths
+now judged against the top's own reference register (record
+`top_route_ninth.rst`, section 6). The project's skew script finds the
+top's registers within 75.1 ps at SS (bound 100 ps).
+
+The top's figures below come from runs P24 to S14 and the project's
 scripts on them: the stages up to run R16 were made on commit `cd9eda3`,
-the swap ECO (E10), the final stage, sign-off run S12 and the scripts on
-commit `d26ecf4`, with the tile's views and GDS of run B13 held as they
-were (records `top_route_seventh.rst` and `top_route_eighth.rst`). The
-tile's figures come from run B13, rebuilt with eight threads on commit
-`44504e1` to the same figures and signed off again there (record
-`top_route_sixth.rst`, section 7). The tile's routing stage has not
-been run again since the route stage changes of commits `9d331ce` and
-`cd9eda3`, which make now asks for. Rows that name earlier runs come
-from earlier commits. runs/ records each run.
+the swap ECO (E12), the hold stage (H4), the second swap ECO (E13) and
+the final stage on commit `889a246`, sign-off run S14 with the pending
+list of the commit that brings this text, and the project's scripts on
+commit `550803b`, with the tile's views and GDS of run B13
+held as they were (records `top_route_seventh.rst` to
+`top_route_ninth.rst`). The tile's figures come from run B13, rebuilt
+with eight threads on commit `44504e1` to the same figures and signed
+off again there (record `top_route_sixth.rst`, section 7). The tile's
+routing stage has not been run again since the route stage changes of
+commits `9d331ce` and `cd9eda3`, which make now asks for. Rows that
+name earlier runs come from earlier commits. runs/ records each run.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Tile throughput | at most 20 cycles a block | 17.45 | B13 sign-off, bench |
-| Top throughput, eight tiles | at most 20 cycles a block | 19.42 (600-bit blocks) | S12, bench |
+| Top throughput, eight tiles | at most 20 cycles a block | 19.42 (600-bit blocks) | S14, bench |
 | Latency, last beat to first pixel | at most 24 cycles | 22 | B13 sign-off, bench |
 | Tile sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 28 checks, setup +16.2 ps, hold +3.1 ps | B13 |
 | Tile routing, DRC, LVS, RTL and netlist equivalence | clean | pass | B13 |
@@ -67,26 +68,26 @@ from earlier commits. runs/ records each run.
 | Standby, enabled idle tile | at most 12% of full-load cell power | 3.51% (0.744 of 21.190 mW) | B13, `make power-tile` |
 | Skew within a tile | at most 80 ps | 47.5 ps at SS, 43.7 ps at FF (core_clk; 162.2 ps in B12) | B13, `make tile-skew` |
 | Port registers' skew, tile | signoff's bound (50 ps) | 28.4 ps | B13 |
-| Top routed | routed, GDS | **1 router violation** (M2 spacing, a gate copy's clock net to VSS, as in R13), no global-route overflow, GDS written by `make top-final`; the sign-off's DRC passes on the 355 of 1,775 windows that it samples | R16, E10, S12 |
-| Top timing, sign-off, func | setup and hold met | setup +11.0 ps (SS; S9: -17.5 ps); **hold -5.8 ps** (FF; 27 of 25,772 endpoints, 61.6 ps in all, tile output pins into the top's registers, `g_tile[3].u_tile/pix_out_data[84]` to its output stream's skid entry) | S12 (S10 the same) |
-| Top timing, sign-off, shift | setup and hold met | setup met; **hold -5.8 ps** at FF at the same endpoints (27 of 25,844) | S12 |
-| Top clock slew at TT | at most 60 ps | 46.4 ps, at one of tile 3's output stream registers (84.7 ps in S9) | S12 |
-| Port registers' skew, top | signoff's bound (50 ps) | 37.1 ps at SS, `u_splitter.head[90]` (52.7 ps in S9) | S12 |
-| Top slew | at most 320 ps | no pin over (electrical passes; 281 ps at SS at worst) | S12 |
-| Top LVS, DRC, equivalence, IR drop | clean, IR drop at most 2.0% | LVS, DRC (355 sampled windows) and equivalence pass; IR drop 1.834% (VSS), 1.799% (VDD), with the tiles' power | S12 |
-| Skew, top registers | at most 100 ps | 74.3 ps (core_clk), 44.9 ps (ring_clk) at SS; 64.0 and 10.4 ps at FF (133.4 and 128.9 ps at SS in S9) | E10, `make top-skew` |
-| Skew across levels | at most 100 ps | 90.6 ps (core_clk, SS), 74.0 ps (FF); ring_clk 48.6 ps (SS), 17.7 ps (FF) | E10, B13, `make top-skew` |
-| Flat timing, both netlists and SPEFs | setup and hold met | **setup -2.0 ps** (SS, the top's input port path `s_axis_tdata[175]` into the splitter; across the tiles' edges +1.4 ps, -18.8 ps in E9), **hold -13.3 ps** (FF, tile 3's `pix_out_data[84]` into the skid entry) | E10, B13, `make flat-timing` |
+| Top routed | routed, GDS | **1 router violation** (M2 spacing, a gate copy's clock net to VSS, as in R13 and R16), no global-route overflow, GDS written by `make top-final`; the sign-off's DRC passes on the 355 of 1,775 windows that it samples | H4, E13, S14 |
+| Top timing, sign-off, func | setup and hold met | setup +9.0 ps (SS, the input port path `s_axis_tdata[214]` into the splitter), hold +1.9 ps (FF, `m_axis_tready[0]` into tile 0's output stream; -5.8 ps in S12) | S14 |
+| Top timing, sign-off, shift | setup and hold met | setup met; hold +1.9 ps at FF (-5.8 ps in S12) | S14 |
+| Top clock slew at TT | at most 60 ps | 48.1 ps, at one of tile 3's output stream registers (46.4 ps in S12) | S14 |
+| Port registers' skew, top | signoff's bound (50 ps) | 37.4 ps at SS, `u_splitter.head[90]` | S14 |
+| Top slew | at most 320 ps | no pin over (electrical passes; 281 ps at SS at worst) | S14 |
+| Top LVS, DRC, equivalence, IR drop | clean, IR drop at most 2.0% | LVS, DRC (355 of 1,775 sampled windows) and equivalence pass; IR drop 1.835% (VSS), 1.799% (VDD), with the tiles' power | S14 |
+| Skew, top registers | at most 100 ps | 75.1 ps (core_clk), 44.6 ps (ring_clk) at SS; 63.2 and 10.2 ps at FF (133.4 and 128.9 ps at SS in S9) | E13, `make top-skew` |
+| Skew across levels | at most 100 ps | 91.3 ps (core_clk, SS), 74.7 ps (FF); ring_clk 48.5 ps (SS), 17.8 ps (FF) | E13, B13, `make top-skew` |
+| Flat timing, both netlists and SPEFs | setup and hold met | setup +1.8 ps (SS, across tile 5's edge; the top's port paths +10.2 ps against the top's own reference, -4.7 ps as the flat session sets it), **hold -2.2 ps** (FF, five tile output paths into the skid and main entries beside them; -13.3 ps in E10) | E13, B13, `make flat-timing` |
 | Tile cells | about 27,000 (ceiling 54,000) | **49,665** | B10 synthesis |
-| Top's own cells | about 13,000 (ceiling 39,000 in the sign-off's count) | 36,872, buffers and ties aside (39,559 in S7) | S12 |
-| SLVT share | at most 32% | 8.90% of 514,771 cells (top 9.81%, tile 8.76%) | E10, B13, `make slvt-share` |
-| Scan shift | every chain shifts | tile: 9 chains pass, a cut chain fails; top: 84 chains pass (2,174 cycles, E10) | `make scan-sim-tile`, `scan-sim-top` |
-| Coverage | 90% of lines and branches | tile 96.78% / 96.04%, top 96.97% / 96.53% | B13, S12 |
+| Top's own cells | about 13,000 (ceiling 39,000 in the sign-off's count) | 36,872, buffers and ties aside (39,559 in S7) | S14 |
+| SLVT share | at most 32% | 8.90% of 514,975 cells (top 9.79%, tile 8.76%) | E13, B13, `make slvt-share` |
+| Scan shift | every chain shifts | tile: 9 chains pass, a cut chain fails; top: 84 chains pass (2,174 cycles, E13) | `make scan-sim-tile`, `scan-sim-top` |
+| Coverage | 90% of lines and branches | tile 96.78% / 96.04%, top 96.97% / 96.53% | B13, S14 |
 | Mutants, tile | 26 of 30, 14 of 20 | 26 of 30, 16 of 20; the 8 survivors analysed, none reachable by a port test | B13, V10 |
-| Mutants, top | 26 of 30, 14 of 20 | 29 of 30, 17 of 20; the same 4 survivors as S7, analysed, none reachable by a port test | S12, V12 |
-| Full load, top and 8 tiles at TT | | 215.6 mW (top's own cells 46.1 mW, one tile 21.19 mW) | E10, B13, `make power-top` |
-| 4K video on two tiles | at most 18% of full-load cell power | 13.85% (29.87 of 215.63 mW) | E10, B13, `make power-top` |
-| IR sum of both levels | at most 2.4% at peak load | 2.176% (tile 0.341%, top 1.834%) | B13, S12, `make ir-sum` |
+| Mutants, top | 26 of 30, 14 of 20 | 29 of 30, 17 of 20; the same 4 survivors as S7, analysed, none reachable by a port test | S14, V12 |
+| Full load, top and 8 tiles at TT | | 215.6 mW (top's own cells 46.1 mW, one tile 21.19 mW) | E13, B13, `make power-top` |
+| 4K video on two tiles | at most 18% of full-load cell power | 13.85% (29.87 of 215.63 mW) | E13, B13, `make power-top` |
+| IR sum of both levels | at most 2.4% at peak load | 1.835% (VSS), 1.799% (VDD)SUM | B13, S14, `make ir-sum` |
 
 ## Closed
 
@@ -140,8 +141,8 @@ from earlier commits. runs/ records each run.
   (runs V11 and V12, record `top_mutant_tests.rst`).
 - Power at TT on the final netlists with extracted parasitics: tile
   standby 3.51% of full load (run B13), 4K video on two tiles 13.85% of
-  full load (runs E9 and E10). The IR sum of both levels is 2.176% against 2.4%
-  (`make ir-sum` on runs B13 and S12).
+  full load (runs E9, E10 and E13). The IR sum of both levels is 2.176%
+  against 2.4% (`make ir-sum` on runs B13 and S14).
 - RTL freeze at `34825f1`, declared here and in the specification,
   section 11. Coverage runs in CI. The later RTL changes each stand in a
   run record with the report line that asked for them; the last is the
@@ -163,49 +164,39 @@ from earlier commits. runs/ records each run.
 - The route stage's hold repair at the top runs in minutes: the margin on
   placement parasitics, then the endpoints under zero on global-route
   parasitics (runs R11 to R13).
+- The top's hold (-5.8 ps at FF at 27 endpoints in S12, tile output
+  pins wired straight to the top's registers beside them): the hold
+  buffer stage puts a buffer ahead of each endpoint under 2 ps, or 10 ps
+  on a path launched at a tile's output pin, on the swap ECO's
+  parasitics, each on free sites of its own two sites clear of every
+  other cell and inside its register's fence, then routes the whole top
+  again, and the swap ECO runs once more (runs H4 and E13, record
+  `top_route_ninth.rst`). Sign-off reads hold +1.9 ps and setup
+  +9.0 ps (S14). Routing only the changed nets again stopped twice with
+  DRT-1231 on a pin that the ECO had not touched (runs H2 and H3).
+- Flat timing's port paths are judged against the top's own reference
+  register, as sign-off chooses it among the top's registers alone; the
+  flat session's own reference lay inside a tile (section 6 of record
+  `top_route_ninth.rst`).
 
 ## Open items
 
-- Top: its whole sign-off run (run S12, `signoff run
-  signoff/rfe_top.toml -j 10 --record`) ends in SIGNOFF OPEN: 28
-  checks pass, and slack is open on its pending row; `--record` wrote
-  the run's figures to `runs/signoff.csv`.
-  - Hold misses by 5.8 ps at FF at 27 endpoints in both modes (61.6 ps
-    in all), as in S10. Of the 23 that a probe script listed, 22 are tile
-    output pins into the registers beside them at the top (tiles 3 and
-    4's `pix_out_data` into their output streams' skid entries, tile 4's
-    `halo_wr_data` into `ram_wdata`), with no cell between the pin and
-    the register; one is a scan input behind two hold buffers. A probe
-    that swapped each capture register to RVT or SLVT, or its leaf clock
-    buffer to SLVT, gained 3.6 ps at best, so these paths need a cell.
-    The hold buffer stage (`flow/eco_hold.tcl`, run H2) put 261 buffers
-    at 203 endpoints, to 3 ps of margin and 12 ps on paths from a tile's
-    output pin; its detailed route took 40 minutes an iteration over the
-    whole die, stood at 966 violations (M1 and M2 spacing) after its 1st
-    iteration, and stopped in its 2nd with DRT-1231 on a scan enable pin
-    that the ECO had not touched. It is off at the top; what a second
-    attempt would try is in record `top_route_eighth.rst`, section 4.
-    The routing stage's second hold round repairs to zero on global-route
-    parasitics, and hold at FF then read -12.6 ps on extracted
-    parasitics (run R16); a margin of 8 ps there was too slow (trial R17).
-- Flat timing of both netlists (`make flat-timing` on runs B13 and E10):
-  hold -13.3 ps at FF on the tile output paths above, up to 7.5 ps worse
-  than the top's timing on the tile's views. Setup -2.0 ps at SS on the
-  top's own input port path `s_axis_tdata[175]` to
-  `u_splitter.head[211]`, which sign-off reads at +11.0 ps: the
-  port's input delay is set at the mean clock arrival (`at_mean_arrival`),
-  which the flat netlist takes over the tiles' registers as well (824.4
-  ps at the reference register there). Every path across a tile's edge
-  meets setup (+1.4 ps at worst, -18.8 ps in E9): the swap ECO now holds
-  the paths into the tiles' input pins to 50 ps of setup in the top's
-  own timing, since flat timing read them about 40 ps worse (section 2
-  of record `top_route_eighth.rst`).
+- Flat timing of both netlists (`make flat-timing` on runs B13 and E13)
+  misses hold by 2.2 ps at FF on five tile output paths into the
+  registers beside them (tile 3's `pix_out_data[90]`, tile 4's
+  `pix_out_data[80]`, `[89]` and `[100]`, and tile 3's `[114]`), which
+  sign-off reads at +1.9 ps or more on the tile's views: the flat
+  netlist reads up to about 7 ps less on such paths, and the hold stage's
+  10 ps margin there was judged before the whole top was routed again.
+  It stands on the pending list (`flat_timing`). Setup is met (+1.8 ps
+  at SS). The moved port figure (+10.2 ps) stands 1.2 ps above
+  sign-off's +9.0 ps on the same path, which was not traced further.
 - The top's routing stage takes 3.0 hours on eight threads (R16, 10,813
-  s), with no global-route overflow: 46.7 and 54.9 minutes in the
-  detailed router's first two iterations, and about 47 minutes in the
-  iterations after the 3rd, which took the count from 21 to the one M2
-  spacing violation between a gate copy's clock net and VSS that stands
-  at the same place as in run R13.
+  s), with no global-route overflow, and the hold stage, which routes the
+  whole top again, 2.2 hours on 14 threads (H4, 7,983 s). Both detailed
+  routes end at the one M2 spacing violation between a gate copy's clock
+  net and VSS that stands at the same place as in run R13, and spend
+  about 40 minutes in iterations that do not remove it.
 - The tile's routing stage has not been run again since the route stage
   changes of commits `9d331ce` and `cd9eda3`; make routes the tile again
   (about two hours), though its commands for the tile are unchanged, as
@@ -218,9 +209,10 @@ from earlier commits. runs/ records each run.
 - The top workload is run at 600 bits a block on 32-block stripes. At
   exactly 640 bits the link itself needs 20.04 cycles a received block
   (specification, section 6.2).
-- CI passed 16 of 16 steps on a fresh clone of `d26ecf4` (`bash .ci/run`
-  with an empty HOME, 2,517 s), and on `113305c` before it (2,887 s).
-  The commits after `d26ecf4` change the documents, the run records,
+- CI passed 16 of 16 steps on a fresh clone of `550803b` (`bash .ci/run`
+  with an empty HOME, about 3,340 s at the lowest priority beside
+  sign-off run S14), and on `d26ecf4` before it (2,517 s). The commits
+  after `550803b` change the documents, the run records,
   `runs/signoff.csv` and the pending list; CI was not run on them.
 
 ## Layout of the repository
@@ -253,7 +245,8 @@ platform of OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`.
 | `make tile` / `make top` | each level through placement, saved after every stage under `build/` |
 | `make tile-final` / `make top-final` | clock tree, routing, timing ECO, fill and GDS |
 | `make tile-final-views` | the tile's LEF and Liberty views of the routed database |
-| `make top-hold` | the top's hold buffer stage (`flow/eco_hold.tcl`), which passes the database through while `flow/config/rfe_top_eco.tcl` sets no margin |
+| `make top-hold` | the top's hold buffer stage (`flow/eco_hold.tcl`, settings in `flow/config/rfe_top_eco.tcl`): buffers on the swap ECO's parasitics, then the whole top routed again (about 2.2 hours on 14 threads) |
+| `make top-post` | the swap ECO once more on the hold stage's routing, which the final stage reads |
 | `make signoff` | every level rebuilt to GDS, both sign-off runs and the project's scripts (`scripts/signoff.sh`) |
 | `make handoff` | the hand-off views of both levels in `build/handoff` |
 | `make tile-skew`, `scan-sim-tile`, `slvt-share`, `flat-timing`, `power`, `gds-cover-tile` | the project's own checks, each with a `-bad` target that must fail |
