@@ -408,6 +408,81 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   }
 }
 
+# Hold after a hardened block: where the settings give
+# eco_block_hold_margin (ps), the register that captures a path launched
+# at a block's output pin takes the next slower flavour while that path's
+# hold slack is under the margin. Such a pin is often wired straight to
+# the register, so the walk above finds no cell of the top's own to swap.
+# Flat timing of both netlists read hold at these paths 7.3 to 7.8 ps
+# less than the top's timing on the tile's view did (runs B13 and E13).
+# At tile 3's skid_data[90] an RVT register in place of the LVT one
+# needed 2.1 ps less hold time; at tile 3's main_data[114], behind an
+# OA21, it needed 1.6 ps more (probe on run E13's final database). A
+# swap is kept only where the endpoint's hold slack rises and the
+# register's own outputs keep setup_reserve.
+if {[info exists eco_block_hold_margin] && [llength [hard_blocks]] > 0} {
+  set block_outputs {}
+  foreach block_view [hard_blocks] {
+    foreach cell [get_cells -quiet -filter "ref_name==[dict get $block_view name]"] {
+      foreach pin [get_pins -of_objects $cell -filter "direction==output"] {
+        lappend block_outputs $pin
+      }
+    }
+  }
+  puts "Hardened block output pins: [llength $block_outputs], hold margin $eco_block_hold_margin ps"
+  for {set round 1} {$round <= $max_rounds} {incr round} {
+    set endpoints {}
+    foreach end [find_timing_paths -through $block_outputs -path_delay min -group_path_count 5000 \
+        -endpoint_path_count 1 -slack_max $eco_block_hold_margin] {
+      lappend endpoints [get_property $end endpoint]
+    }
+    if {[llength $endpoints] == 0} {
+      break
+    }
+    set round_swaps 0
+    foreach endpoint $endpoints {
+      if {[get_property $endpoint is_port]} {
+        continue
+      }
+      set cell [get_cells -of_objects $endpoint]
+      set inst [sta::sta_to_db_inst $cell]
+      set from_master [$inst getMaster]
+      if {[dict exists $tried [$inst getName]] || ![$from_master isSequential]
+          || [slower_master $from_master] eq ""} {
+        continue
+      }
+      dict set tried [$inst getName] 1
+      set hold_before [get_property $endpoint slack_min]
+      $inst swapMaster [slower_master $from_master]
+      set hold_after [get_property $endpoint slack_min]
+      set setup_after 1e30
+      foreach output [get_pins -of_objects $cell -filter "direction==output"] {
+        set slack [get_property $output slack_max]
+        if {$slack ne "INF" && $slack ne "" && $slack < $setup_after} {
+          set setup_after $slack
+        }
+      }
+      if {$hold_after <= $hold_before || $setup_after < $setup_reserve} {
+        $inst swapMaster $from_master
+        puts [format "  [$inst getName]: [$from_master getName] kept, hold %.1f ps to %.1f ps, setup %.1f ps after" \
+          $hold_before $hold_after $setup_after]
+        continue
+      }
+      lappend swaps [list [$inst getName] [[$inst getMaster] getName]]
+      puts [format "  [$inst getName]: [$from_master getName] to [[$inst getMaster] getName], hold %.1f ps to %.1f ps, setup %.1f ps after, after a block" \
+        $hold_before $hold_after $setup_after]
+      incr round_swaps
+    }
+    incr swapped $round_swaps
+    lassign [slacks] setup tns hold_ss hold_ff
+    puts [format "Block hold round %d: %d ends under the margin, %d registers swapped, setup %.1f ps, hold %.1f ps (SS), %.1f ps (FF)" \
+      $round [llength $endpoints] $round_swaps $setup $hold_ss $hold_ff]
+    if {$round_swaps == 0} {
+      break
+    }
+  }
+}
+
 set after [slacks]
 lassign $after setup tns hold_ss hold_ff
 puts [format "After the ECO: setup %.1f ps (TNS %.1f ps, SS), hold %.1f ps (SS), %.1f ps (FF), %d cells swapped" \

@@ -117,23 +117,37 @@ foreach block_view [hard_blocks] {
   lappend block_names [dict get $block_view name]
 }
 
-proc endpoints_under {} {
-  global margin block_margin block_names
-  set ends [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 \
-    -slack_max [expr {max($margin, $block_margin)}]]
-  set names {}
-  foreach end $ends {
-    set slack [get_property $end slack]
-    set start [get_property $end startpoint]
-    set from_block 0
-    if {![get_property $start is_port]} {
-      set from_block [expr {[get_property [get_cells -of_objects $start] ref_name] in $block_names}]
-    }
-    if {$slack < ($from_block ? $block_margin : $margin)} {
-      lappend names [get_full_name [get_property $end endpoint]]
+# The output pins of the hardened blocks, where block-launched paths
+# start on the block's timing view
+set block_outputs {}
+foreach cell [get_cells -quiet *] {
+  if {[get_property $cell ref_name] in $block_names} {
+    foreach pin [get_pins -of_objects $cell -filter "direction==output"] {
+      lappend block_outputs $pin
     }
   }
-  return $names
+}
+puts "Hardened block output pins: [llength $block_outputs], hold margin $block_margin ps after them"
+
+# Endpoints under the general margin, and those of paths through a
+# block's output pin under the block margin. The two are asked for
+# apart: at a block margin of 16 ps, asking once for every path under it
+# would let the endpoints inside the top fill the count of paths, so that
+# block-launched ones beyond it went unseen.
+proc endpoints_under {} {
+  global margin block_margin block_outputs
+  set names [dict create]
+  foreach end [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 \
+      -slack_max $margin] {
+    dict set names [get_full_name [get_property $end endpoint]] 1
+  }
+  if {[llength $block_outputs] > 0 && $block_margin > $margin} {
+    foreach end [find_timing_paths -through $block_outputs -path_delay min -group_path_count 5000 \
+        -endpoint_path_count 1 -slack_max $block_margin] {
+      dict set names [get_full_name [get_property $end endpoint]] 1
+    }
+  }
+  return [dict keys $names]
 }
 
 set before_insts [dict create]

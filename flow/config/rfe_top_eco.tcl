@@ -21,10 +21,22 @@ set eco_block_input_setup_margin 50
 # 3 ps and 12 ps and each buffer legalised beside its endpoint, stopped
 # in its detailed route (DRT-1231); each buffer now stands on free sites
 # of its own (eco_buffer_gap_sites).
+#
+# Run H4, with 10 ps after a block, left five such paths with no buffer
+# at +5.2 to +7.6 ps on the top's timing at FF once the whole top was
+# routed again (they stood over 10 ps before it), and flat timing read
+# them 7.3 to 7.8 ps lower still, at -2.2 ps to -0.2 ps (run E13). The
+# block margin is 16 ps, which leaves room for both.
 set eco_buffer_hold_margin       2
-set eco_buffer_block_hold_margin 10
+set eco_buffer_block_hold_margin 16
 set eco_buffer_gap_sites         2
 # Run H3 put 204 buffers at 168 endpoints apart from every other cell
 # and stopped as H2 did, on the same pin, in the incremental route's 2nd
 # iteration: the top is routed again in whole after the buffers.
 set eco_buffer_reroute           all
+
+# Swap ECO (eco.tcl): the register that captures a path launched at a
+# tile's output pin takes a slower flavour while the path's hold slack is
+# under this margin (ps), on the top's timing on the tile's view. Flat
+# timing read such paths 7.3 to 7.8 ps lower (runs B13 and E13).
+set eco_block_hold_margin        10
