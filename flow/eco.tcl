@@ -483,6 +483,11 @@ if {[info exists eco_block_hold_margin] && [llength [hard_blocks]] > 0} {
   }
 }
 
+# The figures after the ECO come from timing computed again in whole. In
+# run E14 the timing kept through the swaps read setup -1649.2 ps at SS
+# after the block hold swaps, where a fresh session on the written
+# database read +14.8 ps, as before them.
+sta::delays_invalid
 set after [slacks]
 lassign $after setup tns hold_ss hold_ff
 puts [format "After the ECO: setup %.1f ps (TNS %.1f ps, SS), hold %.1f ps (SS), %.1f ps (FF), %d cells swapped" \
