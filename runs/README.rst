@@ -156,6 +156,12 @@ H4   top    hold buffers       14.1      0.0        -0.9       n/a       1      
 E13  top    ECO                12.3      0.0        -0.9       n/a       n/a      n/a         `top_route_ninth.rst`_
 S13  top    sign-off *         9.0       n/a        1.9        n/a       n/a      n/a         `top_route_ninth.rst`_
 S14  top    sign-off           9.0       n/a        1.9        0         0        9648.5      `top_route_ninth.rst`_
+E14  top    ECO *              -1649.2   n/a        n/a        n/a       n/a      n/a         `top_route_tenth.rst`_
+E15  top    ECO                14.8      0.0        -5.0       n/a       n/a      n/a         `top_route_tenth.rst`_
+H5   top    hold buffers *     stopped   stopped    stopped    n/a       1290     n/a         `top_route_tenth.rst`_
+B14  tile   sign-off           16.2      0.0        3.1        0         0        7854.7      `top_route_tenth.rst`_
+P25  top    placement          4.7       0.0        10.9       not run   not      7972.2      `top_route_tenth.rst`_
+C32  top    clock tree         7.2       0.0        2.1        not run   not      n/a         `top_route_tenth.rst`_
 ===  =====  =================  ========  =========  =========  ========  =======  ==========  ============================
 
 Run R12 (marked \*) was ended by a machine stop in its detailed route,
@@ -182,7 +188,12 @@ again after its buffers; its slack is as run E13 read it on H4's own
 extraction before swapping. Sign-off run S14 is on E13's database; a
 whole run before it on the same database (S13, marked \*) was stopped at its
 slack check, which passed every item and failed only for the pending
-row that then stood under it.
+row that then stood under it. Run E14 (marked \*) printed its setup figure from
+timing kept in the session through its swaps; a fresh session on its
+database read +14.8 ps. Run H5 (marked \*) was ended by a machine stop
+in its detailed route's second iteration or later; its DRC column is the
+router's count after the first. Runs B14 to C32 are the rebuild from an
+empty build folder, with the figures of runs B13, P24 and C31.
 
 2. Cell counts
 ==============
@@ -257,6 +268,7 @@ the top, which have an asynchronous reset and no scan twin.
 .. _top_route_seventh.rst: top_route_seventh.rst
 .. _top_route_eighth.rst: top_route_eighth.rst
 .. _top_route_ninth.rst: top_route_ninth.rst
+.. _top_route_tenth.rst: top_route_tenth.rst
 
 4. Early sign-off
 =================

@@ -8,11 +8,14 @@ cd "$(dirname "$0")/.."
 OUT=build/signoff_logs
 # Thread counts of the runs of record: the tile's run B13 was built with
 # four threads and again with eight, to the same figures at the clock
-# tree, route, ECO and skew steps; the top with eight at every stage.
-# A top route and a tile route do not fit side by side in 48 GB.
+# tree, route, ECO and skew steps; the top with eight up to its routing
+# stage and fourteen from its swap ECO on (the hold stage routes the
+# whole top again). A top route and a tile route do not fit side by side
+# in 48 GB.
 TILE_THREADS=${TILE_THREADS:-8}
 TOP_PLACE_THREADS=${TOP_PLACE_THREADS:-8}
 TOP_ROUTE_THREADS=${TOP_ROUTE_THREADS:-8}
+TOP_ECO_THREADS=${TOP_ECO_THREADS:-14}
 SIGNOFF_CORES=${SIGNOFF_CORES:-8}
 mkdir -p "$OUT"
 passed=0
@@ -46,7 +49,8 @@ step tile_signoff signoff run signoff/rfe_tile.toml -j "$SIGNOFF_CORES"
 # ----------------------------------------------------------------------
 # The top's tree and routing read the routed tile's views
 step top_place    make THREADS="$TOP_PLACE_THREADS" top-cts
-step top_build    make THREADS="$TOP_ROUTE_THREADS" top-final top-reports
+step top_route    make THREADS="$TOP_ROUTE_THREADS" top-route top-reports
+step top_build    make THREADS="$TOP_ECO_THREADS" top-final
 step top_signoff  signoff run signoff/rfe_top.toml -j "$SIGNOFF_CORES"
 
 # ----------------------------------------------------------------------

@@ -1,0 +1,154 @@
+.. ======================================================================
+.. top_route_tenth.rst  Runs E14 to S15, hold after the tiles
+.. ======================================================================
+
+#################################################
+Runs E14 to S15: hold after the tiles
+#################################################
+
+1. Input
+========
+
+Sign-off run S14 (record ``top_route_ninth.rst``) passed at the top,
+with hold +1.9 ps at FF. Flat timing of both netlists with each level's
+SPEF (``make flat-timing`` on runs B13 and E13) missed hold at FF by up
+to 2.2 ps on five tile output paths wired straight to the top's
+registers beside them: tile 3's ``pix_out_data[90]`` and ``[114]``, and
+tile 4's ``[80]``, ``[89]`` and ``[100]``. No hold buffer stood on any
+of the five: the hold stage of run H4 had read each of them over its
+10 ps margin on the swap ECO's parasitics, and after the whole top was
+routed again the top's timing on the tile's view read them at +5.2 to
++7.6 ps at FF.
+
+All runs below were made with the tile's views and GDS of run B13 held,
+through make on 14 threads unless said otherwise.
+
+2. Why flat timing reads these paths lower
+==========================================
+
+Probes on E13's final top and B13's tile at FF (OpenROAD and sta, by
+hand), on tile 3's ``pix_out_data[90]`` into the skid entry beside it:
+
+=====================================================  ==========
+Reading                                                ps
+=====================================================  ==========
+Top on the tile's view: the tile's clock pin           274.72
+Top on the tile's view: the output pin (arc 249.80)    524.51
+Flat netlist: the same output pin's driver             516.02
+Hold slack, top on the tile's view                     +5.15
+Hold slack, flat netlist                               -2.16
+Tile alone, early path to the port (4.16 fF, 0.95)     235.32
+Tile alone, late path to the port (4.16 fF, 1.05)      272.90
+Tile's FF view, its one table at 4.16 fF (fall)        259.71
+=====================================================  ==========
+
+The tile's Liberty view carries one table for each output arc, and it
+is the late path's delay without its derate (272.90 / 1.05 = 259.90
+against 259.71 in the table). The top takes that table for early paths
+too and derates it by 0.95, while the tile's own early path reads
+235.32 / 0.95 = 247.71 before its derate, about 12 ps less at the same
+load. The top therefore reads the tile's output paths late at hold by
+some 8 ps at FF, which is the 7.3 to 7.8 ps that flat timing found on
+the five paths. OpenSTA's model writer (``write_timing_model``, read in
+its source, ``search/MakeTimingModel.cc``) works so: it sets the
+derates aside while it runs, and builds each clock-to-output table from
+the late arrival alone; it has no option for early tables. The same session with both corners loaded, as the ECO
+stages load them, read the same +5.15 ps at FF as the session with the
+FF views alone, so the corners do not mix in these stages.
+
+A view with its own early tables, read for the top's early paths, would
+close the gap at its source; it would change every stage of the top
+from placement on and was not made. The changes below hold the top's
+paths after a tile's output pin to margins that cover the gap.
+
+3. Changes
+==========
+
+=======================================  ==============================================================
+File                                     Change
+=======================================  ==============================================================
+``flow/config/rfe_top_eco.tcl``          Hold margin after a tile's output pin 16 ps at the hold
+                                         buffer stage (10 ps before); the swap ECO's own margin after
+                                         a tile's output pin, 10 ps (``eco_block_hold_margin``).
+``flow/eco_hold.tcl``                    Endpoints under the general margin and endpoints of paths
+                                         through a tile's output pin under the block margin are asked
+                                         for apart, so that the top's own endpoints cannot fill the
+                                         count of paths.
+``flow/eco.tcl``                         With ``eco_block_hold_margin``, the register that captures a
+                                         path from a tile's output pin takes the next slower flavour
+                                         while the path stands under the margin; the swap is kept only
+                                         where the endpoint's hold slack rises and the register's
+                                         outputs keep the setup reserve. At tile 3's
+                                         ``skid_data[90]`` an RVT register in place of the LVT one
+                                         raised hold by 2.1 ps; at tile 3's ``main_data[114]``, behind
+                                         an OA21, it lowered it by 1.6 ps (probe). The figures after
+                                         the swaps come from timing computed again in whole (run E14).
+=======================================  ==============================================================
+
+The tile's stages are unchanged: the tile's settings give neither
+block margin, and the tile has no hardened block.
+
+4. Runs E14 and E15: the swap ECO with the block hold pass
+==========================================================
+
+Both ran through make on 14 threads on run R16's routing, since the
+settings and ``eco.tcl`` changed.
+
+Run E14 printed setup -1,649.2 ps after its swaps, where a fresh session
+on the database that it wrote read +14.8 ps: the timing kept in the
+session through the swaps of registers behind a tile's output pin was
+stale. Its hold stage was stopped at its start. ``eco.tcl`` now computes
+the timing again in whole before its last figures (commit ``731833f``).
+
+Run E15 is the swap ECO again with that change. It swapped 822 cells:
+the 666 of run E10 (setup, slew and hold rounds, with the same figures)
+and 156 registers from LVT to RVT in the block hold pass. That pass
+found 160 endpoints of paths from a tile's output pin under its 10 ps
+margin; 114 stood under it after the swaps. E15 ended at setup +14.8 ps
+(SS), hold +12.2 ps (SS) and -5.0 ps (FF), against -5.8 ps at FF in E10.
+
+5. Run H5: the hold stage with the block margin
+===============================================
+
+Run H5 is the hold stage through make on 14 threads on E15's database.
+It put 415 buffers at 299 endpoints in three rounds (292, 111 and 12
+buffers): 273 of the endpoints are skid entry data registers, 110 SRAM
+write data pins, 27 main entry data registers, the rest a few busy,
+ready and valid flags and scan inputs. Setup at the buffered endpoints
+stood at 48.9 ps or more. H4 had put 204 buffers at 168 endpoints.
+
+It then routed the whole top again:
+
+=========  ==========  ==========
+Iteration  Violations  Minutes
+=========  ==========  ==========
+0          13,865      27.4
+1          1,290       40.4
+=========  ==========  ==========
+
+at up to 34.9 GB. A machine stop ended the run in the route's second
+iteration or later, and the build folder did not survive it, so no
+figure after the route exists, and runs E13, H4 and S14 can no longer
+be read from a database. Their figures stand in the README as recorded.
+
+6. The rebuild from an empty build folder
+=========================================
+
+On a new machine with an empty build folder, make rebuilt both levels
+from the committed files on commit ``731833f``:
+
+- ``make THREADS=8 tile-final tile-final-views`` (run B14), the first
+  tile route with the route stage of commits ``9d331ce`` and
+  ``cd9eda3``. The clock tree stage printed run B13's figures before
+  repair (setup -302.2 ps, hold -67.6 ps and -55.3 ps), the route
+  stage its routed figures (setup -4.2 ps, hold -2.4 ps and -3.6 ps, no
+  violation) in 2,943 s at 19.5 GB, and the ECO B13's 196 swaps to
+  setup +16.2 ps, hold +2.1 ps (SS) and +0.5 ps (FF). The tile's
+  commands are unchanged by those commits, as expected, and its route
+  takes 49 minutes on eight threads, not the two hours once estimated.
+- ``make THREADS=8 top-cts`` then printed run P24's cell area
+  (7,972.2 um2) and run C31's figures before repair (setup +7.2 ps,
+  hold +16.4 ps and +2.1 ps), and ``make THREADS=8 top-route`` (run
+  R18) the global route of run R17 (setup -26.0 ps, hold +15.4 ps and
+  -2.5 ps at FF; +0.1 ps at FF after the second hold round).
+

@@ -49,10 +49,24 @@ commit `550803b`, with the tile's views and GDS of run B13
 held as they were (records `top_route_seventh.rst` to
 `top_route_ninth.rst`). The tile's figures come from run B13, rebuilt
 with eight threads on commit `44504e1` to the same figures and signed
-off again there (record `top_route_sixth.rst`, section 7). The tile's
-routing stage has not been run again since the route stage changes of
-commits `9d331ce` and `cd9eda3`, which make now asks for. Rows that
-name earlier runs come from earlier commits. runs/ records each run.
+off again there (record `top_route_sixth.rst`, section 7), and rebuilt
+once more from an empty build folder on commit `731833f` (run B14, with
+the route stage of commits `9d331ce` and `cd9eda3`), which printed the
+same figures at its clock tree, route and ECO stages and whose whole
+sign-off run ended in SIGNOFF PASS with the same figures (record
+`top_route_tenth.rst`, section 6). Rows that name earlier runs come from
+earlier commits. runs/ records each run.
+
+The commits after S14 (`f01a34b`, `731833f`) change the top's swap ECO
+and hold buffer stage, to close the flat timing item below; make now
+builds the top with them. **The top has not been signed off with these
+commits**: their first hold stage (run H5, 415 buffers) was ended by a
+machine stop in its detailed route, and the build folder with the
+databases of runs E13, H4 and S14 was lost with it. The rebuild from an
+empty folder had reached the top's routing stage (run R18, reproducing
+runs P24 and C31 so far) when this text was written; the figures of S14
+above stand as recorded on the earlier code and cannot be read again
+from a database until the rebuild ends (record `top_route_tenth.rst`).
 
 ## Targets and results
 
@@ -103,6 +117,10 @@ name earlier runs come from earlier commits. runs/ records each run.
   The views are written one corner a session from the routed database
   with its SPEF (`build/tile/9_final.lef`, `9_final_{SS,TT,FF}.lib`), and
   the tile's pin order file is `build/tile/rfe_tile.pins.tsv`.
+  Run B14 rebuilt it from an empty build folder with the route stage of
+  commits `9d331ce` and `cd9eda3` to B13's figures at every stage and
+  in a whole sign-off run (SIGNOFF PASS, 28 checks), its route in 49
+  minutes on eight threads.
 - The top's own clock distribution (`flow/top_clock_tree.tcl`,
   `flow/top_clock_balance.tcl`): a trunk and H-trees over the spine's
   bands and the tile rows, each clock gate copied by band, roots padded so
@@ -191,29 +209,32 @@ name earlier runs come from earlier commits. runs/ records each run.
   It stands on the pending list (`flat_timing`). Setup is met (+1.8 ps
   at SS). The moved port figure (+10.2 ps) stands 1.2 ps above
   sign-off's +9.0 ps on the same path, which was not traced further.
+  The cause was found by probes: the tile's Liberty view has one table
+  an output arc, the late path's delay without derate, as OpenSTA's
+  `write_timing_model` builds it, and the top reads it for early paths
+  too, about 8 ps late at FF (record `top_route_tenth.rst`, section 2).
+  The hold stage now holds paths from a tile's output pin to 16 ps and
+  the swap ECO gives their capture registers a slower flavour (commits
+  `f01a34b`, `731833f`); no run with them has reached the end of the
+  hold stage yet. A view with early tables of its own would close the
+  gap at its source; it was not made.
 - The top's routing stage takes 3.0 hours on eight threads (R16, 10,813
   s), with no global-route overflow, and the hold stage, which routes the
   whole top again, 2.2 hours on 14 threads (H4, 7,983 s). Both detailed
   routes end at the one M2 spacing violation between a gate copy's clock
   net and VSS that stands at the same place as in run R13, and spend
   about 40 minutes in iterations that do not remove it.
-- The tile's routing stage has not been run again since the route stage
-  changes of commits `9d331ce` and `cd9eda3`; make routes the tile again
-  (about two hours), though its commands for the tile are unchanged, as
-  the tile's settings ask for none of the new steps. The top was built
-  with make told to hold the tile's views and GDS as they were (record
-  `top_route_sixth.rst`, section 10).
 - Four of the top's mutant survivors and the tile's eight stand, none
   reachable by a port test by reasoning and probes, not proof.
 - Both levels are far above their planned cell counts.
 - The top workload is run at 600 bits a block on 32-block stripes. At
   exactly 640 bits the link itself needs 20.04 cycles a received block
   (specification, section 6.2).
-- CI passed 16 of 16 steps on a fresh clone of `550803b` (`bash .ci/run`
-  with an empty HOME, about 3,340 s at the lowest priority beside
-  sign-off run S14), and on `d26ecf4` before it (2,517 s). The commits
-  after `550803b` change the documents, the run records,
-  `runs/signoff.csv` and the pending list; CI was not run on them.
+- CI passed 16 of 16 steps on a fresh clone of `731833f` (`bash .ci/run`
+  with an empty HOME, about 1,900 s at the lowest priority beside the
+  tile's rebuild), and on `550803b` before it (about 3,340 s). The
+  commits after `731833f` change only the documents and run records;
+  CI was not run on them.
 
 ## Layout of the repository
 
@@ -255,7 +276,9 @@ platform of OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`.
 | `signoff run signoff/rfe_tile.toml` | the whole sign-off of the tile (then `rfe_top.toml`) |
 
 The stages were run with `THREADS=8` for the tile (run B13 was built
-with 4 and again with 8, to the same figures) and 8 for every stage of
-the top; a stage repeats exactly only at the same thread count. The
+with 4 and again with 8, to the same figures, and B14 with 8) and 8 for
+the top's stages up to its routing stage, 14 for its swap ECO, hold
+stage and after (the swap ECO printed the same swaps on 8 and 14); a
+stage repeats exactly only at the same thread count. The
 top's routing stage needs about 35 GB, so it cannot share a 48 GB machine
 with a tile route.
