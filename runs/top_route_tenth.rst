@@ -52,7 +52,35 @@ some 8 ps at FF, which is the 7.3 to 7.8 ps that flat timing found on
 the five paths. OpenSTA's model writer (``write_timing_model``, read in
 its source, ``search/MakeTimingModel.cc``) works so: it sets the
 derates aside while it runs, and builds each clock-to-output table from
-the late arrival alone; it has no option for early tables. The same session with both corners loaded, as the ECO
+the late arrival alone; it has no option for early tables. A probe on run B14's tile alone at FF with its SPEF and the derates
+removed (``unset_timing_derate``; OpenSTA by hand) read the late and
+early arrival at each of the 186 output ports. The late one matches
+the view's table (``pix_out_data[90]``: 259.91 ps fall); the early one
+lies below it by, at the worst of rise and fall:
+
+====================================  =====  ==========  ==========
+Outputs                               Count  Median ps   Range ps
+====================================  =====  ==========  ==========
+``pix_out_data``, ``pix_out_last``    121    11.6        11.3 to 12.2
+``halo_wr_data``, ``halo_wr_last``    41     10.8        10.1 to 11.3
+``scan_out``                          9      12.3        5.1 to 13.6
+``ring_out_data``                     8      4.8         4.5 to 5.0
+``tile_idle``                         1      6.9
+``halo_rd_ready``                     1      49.6
+``halo_wr_valid``                     1      62.4
+``ring_out_valid``                    1      69.0
+``halo_rd_restart``                   1      77.3
+``pix_out_valid``                     1      86.2
+``blk_in_ready``                      1      116.7
+====================================  =====  ==========  ==========
+
+The single-bit flags have short early paths (a register straight to
+the pin) beside long late ones through logic, so the view reads their
+hold at the top up to 117 ps late. Flat timing on runs B13 and E13
+found no hold miss on them, but the top's own timing on the view does
+not show how much of their hold slack is real.
+
+The same session with both corners loaded, as the ECO
 stages load them, read the same +5.15 ps at FF as the session with the
 FF views alone, so the corners do not mix in these stages.
 
@@ -151,4 +179,14 @@ from the committed files on commit ``731833f``:
   hold +16.4 ps and +2.1 ps), and ``make THREADS=8 top-route`` (run
   R18) the global route of run R17 (setup -26.0 ps, hold +15.4 ps and
   -2.5 ps at FF; +0.1 ps at FF after the second hold round).
+
+The tile's whole sign-off run on B14 (``signoff run
+signoff/rfe_tile.toml -j 4``, beside the top's route) ended in SIGNOFF
+PASS, 28 passed, with B13's figures (setup +16.2 ps, hold +3.1 ps, cell
+area 7,854.7 um2, 19.147 mW), and its record check passed against the
+recorded figures. The project's tile scripts on B14 printed B13's
+figures: ``make tile-skew`` 47.5 ps (SS) and 43.7 ps (FF) on core_clk,
+``scan-sim-tile`` 9 chains in 2,174 cycles, ``gds-cover-tile`` no
+uncovered shape, ``power-tile`` 21.190 mW at full load and 0.744 mW in
+standby (3.51%).
 

@@ -233,8 +233,9 @@ from a database until the rebuild ends (record `top_route_tenth.rst`).
 - CI passed 16 of 16 steps on a fresh clone of `731833f` (`bash .ci/run`
   with an empty HOME, about 1,900 s at the lowest priority beside the
   tile's rebuild), and on `550803b` before it (about 3,340 s). The
-  commits after `731833f` change only the documents and run records;
-  CI was not run on them.
+  commits after `731833f` change the documents, the run records and
+  the thread counts of `scripts/signoff.sh`, which CI does not run; CI
+  was not run on them.
 
 ## Layout of the repository
 
