@@ -162,6 +162,11 @@ H5   top    hold buffers *     stopped   stopped    stopped    n/a       1290   
 B14  tile   sign-off           16.2      0.0        3.1        0         0        7854.7      `top_route_tenth.rst`_
 P25  top    placement          4.7       0.0        10.9       not run   not      7972.2      `top_route_tenth.rst`_
 C32  top    clock tree         7.2       0.0        2.1        not run   not      n/a         `top_route_tenth.rst`_
+R18  top    detailed route     -38.1     -43.8      -12.6      0         1        n/a         `top_route_tenth.rst`_
+E16  top    ECO                14.8      0.0        -5.0       n/a       n/a      n/a         `top_route_tenth.rst`_
+H6   top    hold buffers       14.8      0.0        2.3        n/a       1        n/a         `top_route_tenth.rst`_
+E17  top    ECO                15.0      0.0        2.3        n/a       n/a      n/a         `top_route_tenth.rst`_
+S15  top    sign-off           12.9      n/a        2.4        0         0        9663.9      `top_route_tenth.rst`_
 ===  =====  =================  ========  =========  =========  ========  =======  ==========  ============================
 
 Run R12 (marked \*) was ended by a machine stop in its detailed route,
@@ -192,8 +197,11 @@ row that then stood under it. Run E14 (marked \*) printed its setup figure from
 timing kept in the session through its swaps; a fresh session on its
 database read +14.8 ps. Run H5 (marked \*) was ended by a machine stop
 in its detailed route's second iteration or later; its DRC column is the
-router's count after the first. Runs B14 to C32 are the rebuild from an
-empty build folder, with the figures of runs B13, P24 and C31.
+router's count after the first. Runs B14 to S15 are the rebuild from an
+empty build folder on commit ``731833f``: B14, P25, C32, R18 and E16
+print the figures of runs B13, P24, C31, R16 and E15, and H6 makes
+H5's buffers. Run H6's slack is as run E17 read it on H6's own
+extraction before swapping.
 
 2. Cell counts
 ==============

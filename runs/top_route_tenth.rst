@@ -20,8 +20,9 @@ of the five: the hold stage of run H4 had read each of them over its
 routed again the top's timing on the tile's view read them at +5.2 to
 +7.6 ps at FF.
 
-All runs below were made with the tile's views and GDS of run B13 held,
-through make on 14 threads unless said otherwise.
+Runs E14 to H5 were made with the tile's views and GDS of run B13
+held, through make on 14 threads; the rebuild of section 6 made every
+stage of both levels again from an empty build folder.
 
 2. Why flat timing reads these paths lower
 ==========================================
@@ -52,7 +53,12 @@ some 8 ps at FF, which is the 7.3 to 7.8 ps that flat timing found on
 the five paths. OpenSTA's model writer (``write_timing_model``, read in
 its source, ``search/MakeTimingModel.cc``) works so: it sets the
 derates aside while it runs, and builds each clock-to-output table from
-the late arrival alone; it has no option for early tables. A probe on run B14's tile alone at FF with its SPEF and the derates
+the late arrival alone; it has no option for early tables. The same
+session with both corners loaded, as the ECO stages load them, read
+the same +5.15 ps at FF as the session with the FF views alone, so the
+corners do not mix in these stages.
+
+A probe on run B14's tile alone at FF with its SPEF and the derates
 removed (``unset_timing_derate``; OpenSTA by hand) read the late and
 early arrival at each of the 186 output ports. The late one matches
 the view's table (``pix_out_data[90]``: 259.91 ps fall); the early one
@@ -74,15 +80,10 @@ Outputs                               Count  Median ps   Range ps
 ``blk_in_ready``                      1      116.7
 ====================================  =====  ==========  ==========
 
-The single-bit flags have short early paths (a register straight to
-the pin) beside long late ones through logic, so the view reads their
-hold at the top up to 117 ps late. Flat timing on runs B13 and E13
+The single-bit flags' early paths are far shorter than their late
+ones, so the top reads their hold on the view up to about 117 ps late. Flat timing on runs B13 and E13
 found no hold miss on them, but the top's own timing on the view does
 not show how much of their hold slack is real.
-
-The same session with both corners loaded, as the ECO
-stages load them, read the same +5.15 ps at FF as the session with the
-FF views alone, so the corners do not mix in these stages.
 
 A view with its own early tables, read for the top's early paths, would
 close the gap at its source; it would change every stage of the top
@@ -157,7 +158,8 @@ Iteration  Violations  Minutes
 at up to 34.9 GB. A machine stop ended the run in the route's second
 iteration or later, and the build folder did not survive it, so no
 figure after the route exists, and runs E13, H4 and S14 can no longer
-be read from a database. Their figures stand in the README as recorded.
+be read from a database. Their figures stand in record
+``top_route_ninth.rst``.
 
 6. The rebuild from an empty build folder
 =========================================
@@ -178,7 +180,60 @@ from the committed files on commit ``731833f``:
   (7,972.2 um2) and run C31's figures before repair (setup +7.2 ps,
   hold +16.4 ps and +2.1 ps), and ``make THREADS=8 top-route`` (run
   R18) the global route of run R17 (setup -26.0 ps, hold +15.4 ps and
-  -2.5 ps at FF; +0.1 ps at FF after the second hold round).
+  -2.5 ps at FF; +0.1 ps at FF after the second hold round). Its
+  detailed route reached one violation in its tenth reported pass and
+  kept it to its last, the 57th iteration (1 h 9 min in all); the
+  routed top read run R16's figures (setup -38.1 ps, TNS -43.8 ps,
+  hold +1.0 ps and -12.6 ps, the one M2 spacing violation), with the stage at 4,566 s and 34.1 GB,
+  where R16's took 10,813 s on the earlier machine.
+- ``make THREADS=14 top-eco`` (run E16) printed E15's swaps and figures
+  (822 cells; setup +14.8 ps, hold +12.2 ps and -5.0 ps) in 112 s.
+- ``make THREADS=14 top-hold`` (run H6) put H5's 415 buffers at the
+  same 299 endpoints, in the same three rounds, and routed the whole top
+  again: 13,865 violations after the 0th iteration and 1,290 after the
+  1st, as in H5, then 458 after the 2nd and 17 after the 3rd, and one
+  from the eighth reported pass on, which stood to the end. The detailed route took 42 minutes,
+  the stage 2,702 s at 36.3 GB (H4's took 7,983 s on the earlier machine).
+- ``make THREADS=14 top-final``: the swap ECO once more (run E17) read
+  H6's routing at setup +14.8 ps, hold +11.7 ps (SS) and +2.3 ps (FF),
+  against -0.9 ps at FF in E13 before its swaps. It swapped 21 cells for
+  setup, 2 for slew and 53 for hold, 76 in all, to setup +15.0 ps (TNS
+  0), hold +12.8 ps (SS) and +2.3 ps (FF); five drivers stayed over the
+  flow's slew limit with no faster flavour. Its hold rounds printed
+  setup -1,569.2 and -1,574.3 ps between swaps and +15.0 ps after the
+  last, the figure kept in the session that run E10 showed too (record
+  ``top_route_eighth.rst``); the final figures come from timing computed
+  in whole. The final stage (fill, GDS, SPEF) took 278 s.
+
+7. Flat timing and the project's scripts on runs B14 and E17
+=============================================================
+
+Run beside sign-off run S15, each through make on four threads:
+
+=====================  ==========================================================
+Script                 Result
+=====================  ==========================================================
+``flat-timing``        FLAT TIMING PASS. Setup +1.0 ps at SS between registers
+                       (+1.8 ps on E13), the port paths +11.1 ps against the
+                       top's own reference (-2.2 ps as the flat session sets
+                       it); hold +12.8 ps at SS and **+2.4 ps at FF**, across a
+                       tile's edge +5.6 ps at FF (tile 3's ``pix_out_data[108]``
+                       into the main entry beside it), where E13 read -2.2 ps.
+                       862 s.
+``top-skew``           SKEW PASS. core_clk 76.3 ps (SS) and 65.0 ps (FF) within
+                       the top, 92.8 ps and 75.8 ps across levels; ring_clk
+                       44.9 and 10.4 ps, across levels 48.9 and 17.6 ps;
+                       within a tile 62.1 ps (SS), bound 80 ps.
+``slvt-share``         8.89% of 515,186 cells (top 9.76% of 68,042, tile 8.76%),
+                       limit 32%.
+``scan-sim-top``       SCAN SHIFT PASS, 84 chains of rfe_top, 2,174 cycles.
+``gds-cover-top``      every wire and via shape of the database covered by the
+                       GDS.
+``power-top``          full load 215.62 mW at TT (top's own cells 46.10 mW, one
+                       tile 21.19 mW), 4K video on two tiles 29.87 mW, 13.85%
+                       against 18%. 1,571 s.
+=====================  ==========================================================
+
 
 The tile's whole sign-off run on B14 (``signoff run
 signoff/rfe_tile.toml -j 4``, beside the top's route) ended in SIGNOFF
@@ -190,3 +245,51 @@ figures: ``make tile-skew`` 47.5 ps (SS) and 43.7 ps (FF) on core_clk,
 uncovered shape, ``power-tile`` 21.190 mW at full load and 0.744 mW in
 standby (3.51%).
 
+8. Sign-off run S15
+===================
+
+``signoff run signoff/rfe_top.toml -j 10 --record`` on run E17's final
+database, with the pending list of commit ``731833f`` (the one project
+row ``flat_timing``), took 2,363 s and ended::
+
+   SIGNOFF PASS rfe_top: 29 passed; not applicable: frozen, antenna,
+   rebuilt, faults, record
+
+- slack: setup +12.9 ps at SS (the input port path ``s_axis_tdata[235]``
+  into the splitter's ``head[271]``; +9.0 ps in S14), hold +12.8 ps at
+  SS and +2.4 ps at FF (tile 3's ``slice_data[8]`` into the SI pin of
+  ``slice_data[17]``; +1.9 ps in S14), the same in shift.
+- clocks: slew 47.7 ps at TT (limit 60), port registers' skew 37.4 ps
+  at SS (bound 50).
+- electrical: no pin over; 281 ps of slew at worst at SS.
+- ir: 1.835% (VSS) and 1.799% (VDD), limit 2%.
+- routing: 0 violations, 0 opens, 0 shorts; drc: the deck on 355 of
+  the die's 1,775 windows.
+- size: 36,872 cells, buffers and ties aside (limit 39,000); cell area
+  9,663.9 um2 (9,648.5 in S14); power 232.3 mW at TT.
+- mutants: 29 of 30 and 17 of 20, the same four survivors as in S14;
+  coverage 96.97% of lines and 96.53% of branches.
+- record: the run's 20 figures were written to ``runs/signoff.csv``.
+
+``make ir-sum`` then read 0.341% for the tile (B14's sign-off run) and
+1.835% for the top, 2.176% in all against 2.4%.
+
+With flat timing met, the ``flat_timing`` row was removed from the
+pending list, which is now empty.
+
+9. Open
+=======
+
+- The tile's view is built from the late arrival alone, and the top's
+  own timing reads the early paths from the tile's output pins 10 to
+  12 ps late on data outputs and up to 117 ps late on single-bit flags
+  (section 2). The 16 ps margin of the hold stage covers the data
+  paths, and flat timing finds the flags' hold met, but the top's own
+  hold figures on those pins stay optimistic. An early view of the
+  tile, read by the top for its early paths, was not made.
+- The swap ECO's figures between its rounds come from the timing kept
+  in the session and read setup some 1,570 ps low after some swaps
+  (E14, E17, and E10 before); its final figures are computed again in
+  whole. The cause was not found.
+- Both detailed routes of the top end at the one M2 spacing violation
+  that stands since run R13.

@@ -17,91 +17,76 @@ window network red, lanes purple, ring node cyan, pins on the east edge.
 
 ![Routed top](doc/images/top_routed.png)
 
-The routed top of run H4 with the swaps of run E13 (as signed off in
-run S14), drawn by `make picture-top`: the eight tiles in two columns,
+The routed top of run H6 with the swaps of run E17 (as signed off in
+run S15), drawn by `make picture-top`: the eight tiles in two columns,
 the spine between them.
 
 The design is **signed off** at both levels by the sign-off command:
-the tile's whole run ends in SIGNOFF PASS (run B13, with the clock
-balance step), and so does the top's (run S14, 29 checks pass). The top is
-routed and streamed to GDS from make on its own clock distribution,
-against run B13's tile views (runs P24, C31, R16, E12, H4, E13). Its
-hold misses of run S12 (-5.8 ps at FF at 27 tile output paths) are
-mended by the hold buffer stage (`flow/eco_hold.tcl`): 204 buffers at
-168 endpoints, each on free sites of its own, and the whole top routed
-again after them (run H4), then the swap ECO once more (run E13).
-Sign-off reads setup +9.0 ps at SS and hold +1.9 ps at FF.
+the tile's whole run ends in SIGNOFF PASS (runs B13 and B14, with the
+clock balance step), and so does the top's (run S15, 29 checks pass).
+Both levels were rebuilt by make from an empty build folder on commit
+`731833f`: the tile (run B14) and the top on its own clock distribution
+against B14's views (runs P25, C32, R18, E16, H6, E17). The top's hold
+misses of run S12 (-5.8 ps at FF at 27 tile output paths) are mended by
+the hold buffer stage (`flow/eco_hold.tcl`): 415 buffers at 299
+endpoints, each on free sites of its own, with paths from a tile's
+output pin held to 16 ps, and the whole top routed again after them
+(run H6), then the swap ECO once more (run E17). Sign-off reads setup
++12.9 ps at SS and hold +2.4 ps at FF.
 
-One project check stays open: flat timing of both netlists with each
-level's SPEF misses hold by 2.2 ps at FF on five tile output paths
-(-13.3 ps before), which sign-off reads at +1.9 ps or more on the
-tile's views; it meets setup (+1.8 ps at SS), with the top's port paths
-now judged against the top's own reference register (record
-`top_route_ninth.rst`, section 6). The project's skew script finds the
-top's registers within 75.1 ps at SS (bound 100 ps).
+The project's own checks pass too, with no pending item: flat timing of
+both netlists with each level's SPEF meets hold (+2.4 ps at FF, +5.6 ps
+across a tile's edge, where run E13 read -2.2 ps) and setup (+1.0 ps at
+SS between registers, the top's port paths +11.1 ps against the top's
+own reference register), and the skew script finds the top's registers
+within 76.3 ps at SS (bound 100 ps) (record `top_route_tenth.rst`).
 
-The top's figures below come from runs P24 to S14 and the project's
-scripts on them: the stages up to run R16 were made on commit `cd9eda3`,
-the swap ECO (E12), the hold stage (H4), the second swap ECO (E13) and
-the final stage on commit `889a246`, sign-off run S14 with the pending
-list of the commit that brings this text, and the project's scripts on
-commit `550803b`, with the tile's views and GDS of run B13
-held as they were (records `top_route_seventh.rst` to
-`top_route_ninth.rst`). The tile's figures come from run B13, rebuilt
-with eight threads on commit `44504e1` to the same figures and signed
-off again there (record `top_route_sixth.rst`, section 7), and rebuilt
-once more from an empty build folder on commit `731833f` (run B14, with
-the route stage of commits `9d331ce` and `cd9eda3`), which printed the
-same figures at its clock tree, route and ECO stages and whose whole
-sign-off run ended in SIGNOFF PASS with the same figures (record
-`top_route_tenth.rst`, section 6). Rows that name earlier runs come from
-earlier commits. runs/ records each run.
-
-The commits after S14 (`f01a34b`, `731833f`) change the top's swap ECO
-and hold buffer stage, to close the flat timing item below; make now
-builds the top with them. **The top has not been signed off with these
-commits**: their first hold stage (run H5, 415 buffers) was ended by a
-machine stop in its detailed route, and the build folder with the
-databases of runs E13, H4 and S14 was lost with it. The rebuild from an
-empty folder had reached the top's routing stage (run R18, reproducing
-runs P24 and C31 so far) when this text was written; the figures of S14
-above stand as recorded on the earlier code and cannot be read again
-from a database until the rebuild ends (record `top_route_tenth.rst`).
+The top's figures below come from runs P25 to S15 and the project's
+scripts on them, all made on commit `731833f` from an empty build
+folder, sign-off run S15 with the pending list of that commit (one
+project row, `flat_timing`, which the commit that brings this text
+removes); the tile's from run B14 on the same commit, which printed run
+B13's figures at every stage and in its whole sign-off run (record
+`top_route_tenth.rst`, section 6). Run H5, the first hold stage with
+the 16 ps margin, was ended by a machine stop that took the build
+folder with the databases of runs E13, H4 and S14 (the previous
+sign-off, record `top_route_ninth.rst`). Rows that name earlier runs
+come from earlier commits. runs/ records each run.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Tile throughput | at most 20 cycles a block | 17.45 | B13 sign-off, bench |
-| Top throughput, eight tiles | at most 20 cycles a block | 19.42 (600-bit blocks) | S14, bench |
-| Latency, last beat to first pixel | at most 24 cycles | 22 | B13 sign-off, bench |
-| Tile sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 28 checks, setup +16.2 ps, hold +3.1 ps | B13 |
-| Tile routing, DRC, LVS, RTL and netlist equivalence | clean | pass | B13 |
-| Tile static IR drop | at most 0.4% | 0.341% (VSS), 0.282% (VDD) | B13 |
-| Tile power, workload at TT | | 19.15 mW (sign-off), 21.19 mW (`make power-tile`) | B13 |
-| Standby, enabled idle tile | at most 12% of full-load cell power | 3.51% (0.744 of 21.190 mW) | B13, `make power-tile` |
-| Skew within a tile | at most 80 ps | 47.5 ps at SS, 43.7 ps at FF (core_clk; 162.2 ps in B12) | B13, `make tile-skew` |
-| Port registers' skew, tile | signoff's bound (50 ps) | 28.4 ps | B13 |
-| Top routed | routed, GDS | **1 router violation** (M2 spacing, a gate copy's clock net to VSS, as in R13 and R16), no global-route overflow, GDS written by `make top-final`; the sign-off's DRC passes on the 355 of 1,775 windows that it samples | H4, E13, S14 |
-| Top timing, sign-off, func | setup and hold met | setup +9.0 ps (SS, the input port path `s_axis_tdata[214]` into the splitter), hold +1.9 ps (FF, `m_axis_tready[0]` into tile 0's output stream; -5.8 ps in S12) | S14 |
-| Top timing, sign-off, shift | setup and hold met | setup met; hold +1.9 ps at FF (-5.8 ps in S12) | S14 |
-| Top clock slew at TT | at most 60 ps | 48.1 ps, at one of tile 3's output stream registers (46.4 ps in S12) | S14 |
-| Port registers' skew, top | signoff's bound (50 ps) | 37.4 ps at SS, `u_splitter.head[90]` | S14 |
-| Top slew | at most 320 ps | no pin over (electrical passes; 281 ps at SS at worst) | S14 |
-| Top LVS, DRC, equivalence, IR drop | clean, IR drop at most 2.0% | LVS, DRC (355 of 1,775 sampled windows) and equivalence pass; IR drop 1.835% (VSS), 1.799% (VDD), with the tiles' power | S14 |
-| Skew, top registers | at most 100 ps | 75.1 ps (core_clk), 44.6 ps (ring_clk) at SS; 63.2 and 10.2 ps at FF (133.4 and 128.9 ps at SS in S9) | E13, `make top-skew` |
-| Skew across levels | at most 100 ps | 91.3 ps (core_clk, SS), 74.7 ps (FF); ring_clk 48.5 ps (SS), 17.8 ps (FF) | E13, B13, `make top-skew` |
-| Flat timing, both netlists and SPEFs | setup and hold met | setup +1.8 ps (SS, across tile 5's edge; the top's port paths +10.2 ps against the top's own reference, -4.7 ps as the flat session sets it), **hold -2.2 ps** (FF, five tile output paths into the skid and main entries beside them; -13.3 ps in E10) | E13, B13, `make flat-timing` |
+| Tile throughput | at most 20 cycles a block | 17.45 | B13, B14 sign-off, bench |
+| Top throughput, eight tiles | at most 20 cycles a block | 19.42 (600-bit blocks) | S15, bench |
+| Latency, last beat to first pixel | at most 24 cycles | 22 | B13, B14 sign-off, bench |
+| Tile sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 28 checks, setup +16.2 ps, hold +3.1 ps | B13, B14 |
+| Tile routing, DRC, LVS, RTL and netlist equivalence | clean | pass | B13, B14 |
+| Tile static IR drop | at most 0.4% | 0.341% (VSS), 0.282% (VDD) | B13, B14 |
+| Tile power, workload at TT | | 19.15 mW (sign-off), 21.19 mW (`make power-tile`) | B13, B14 |
+| Standby, enabled idle tile | at most 12% of full-load cell power | 3.51% (0.744 of 21.190 mW) | B13, B14, `make power-tile` |
+| Skew within a tile | at most 80 ps | 47.5 ps at SS, 43.7 ps at FF (core_clk; 162.2 ps in B12) | B13, B14, `make tile-skew` |
+| Port registers' skew, tile | signoff's bound (50 ps) | 28.4 ps | B13, B14 |
+| Top routed | routed, GDS | **1 router violation** (M2 spacing, a gate copy's clock net to VSS, as in R13, R16 and H4), no global-route overflow, GDS written by `make top-final`; the sign-off's routing check reads 0 violations and its DRC passes on the 355 of 1,775 windows that it samples | R18, H6, E17, S15 |
+| Top timing, sign-off, func | setup and hold met | setup +12.9 ps (SS, the input port path `s_axis_tdata[235]` into the splitter), hold +2.4 ps (FF, a scan input: tile 3's `slice_data[8]` into `slice_data[17]`'s SI; +1.9 ps in S14, -5.8 ps in S12) | S15 |
+| Top timing, sign-off, shift | setup and hold met | setup met (+818 ps at SS); hold +2.4 ps at FF (+1.9 ps in S14) | S15 |
+| Top clock slew at TT | at most 60 ps | 47.7 ps, at one of tile 3's output stream registers (48.1 ps in S14) | S15 |
+| Port registers' skew, top | signoff's bound (50 ps) | 37.4 ps at SS, `u_splitter.head[90]` | S15 |
+| Top slew | at most 320 ps | no pin over (electrical passes; 281 ps at SS at worst) | S15 |
+| Top LVS, DRC, equivalence, IR drop | clean, IR drop at most 2.0% | LVS, DRC (355 of 1,775 sampled windows) and equivalence pass; IR drop 1.835% (VSS), 1.799% (VDD), with the tiles' power | S15 |
+| Skew, top registers | at most 100 ps | 76.3 ps (core_clk), 44.9 ps (ring_clk) at SS; 65.0 and 10.4 ps at FF (133.4 and 128.9 ps at SS in S9) | E17, `make top-skew` |
+| Skew across levels | at most 100 ps | 92.8 ps (core_clk, SS), 75.8 ps (FF); ring_clk 48.9 ps (SS), 17.6 ps (FF) | E17, B14, `make top-skew` |
+| Flat timing, both netlists and SPEFs | setup and hold met | setup +1.0 ps (SS, between registers; the top's port paths +11.1 ps against the top's own reference, -2.2 ps as the flat session sets it), hold +2.4 ps (FF; +5.6 ps across a tile's edge, -2.2 ps in E13, -13.3 ps in E10) | E17, B14, `make flat-timing` |
 | Tile cells | about 27,000 (ceiling 54,000) | **49,665** | B10 synthesis |
-| Top's own cells | about 13,000 (ceiling 39,000 in the sign-off's count) | 36,872, buffers and ties aside (39,559 in S7) | S14 |
-| SLVT share | at most 32% | 8.90% of 514,975 cells (top 9.79%, tile 8.76%) | E13, B13, `make slvt-share` |
-| Scan shift | every chain shifts | tile: 9 chains pass, a cut chain fails; top: 84 chains pass (2,174 cycles, E13) | `make scan-sim-tile`, `scan-sim-top` |
-| Coverage | 90% of lines and branches | tile 96.78% / 96.04%, top 96.97% / 96.53% | B13, S14 |
-| Mutants, tile | 26 of 30, 14 of 20 | 26 of 30, 16 of 20; the 8 survivors analysed, none reachable by a port test | B13, V10 |
-| Mutants, top | 26 of 30, 14 of 20 | 29 of 30, 17 of 20; the same 4 survivors as S7, analysed, none reachable by a port test | S14, V12 |
-| Full load, top and 8 tiles at TT | | 215.6 mW (top's own cells 46.1 mW, one tile 21.19 mW) | E13, B13, `make power-top` |
-| 4K video on two tiles | at most 18% of full-load cell power | 13.85% (29.87 of 215.63 mW) | E13, B13, `make power-top` |
-| IR sum of both levels | at most 2.4% at peak load | 1.835% (VSS), 1.799% (VDD)SUM | B13, S14, `make ir-sum` |
+| Top's own cells | about 13,000 (ceiling 39,000 in the sign-off's count) | 36,872, buffers and ties aside (39,559 in S7) | S15 |
+| SLVT share | at most 32% | 8.89% of 515,186 cells (top 9.76%, tile 8.76%) | E17, B14, `make slvt-share` |
+| Scan shift | every chain shifts | tile: 9 chains pass, a cut chain fails; top: 84 chains pass (2,174 cycles) | B14, E17, `make scan-sim-tile`, `scan-sim-top` |
+| Coverage | 90% of lines and branches | tile 96.78% / 96.04%, top 96.97% / 96.53% | B14, S15 |
+| Mutants, tile | 26 of 30, 14 of 20 | 26 of 30, 16 of 20; the 8 survivors analysed, none reachable by a port test | B13, B14, V10 |
+| Mutants, top | 26 of 30, 14 of 20 | 29 of 30, 17 of 20; the same 4 survivors as S7, analysed, none reachable by a port test | S15, V12 |
+| Full load, top and 8 tiles at TT | | 215.6 mW (top's own cells 46.1 mW, one tile 21.19 mW) | E17, B14, `make power-top` |
+| 4K video on two tiles | at most 18% of full-load cell power | 13.85% (29.87 of 215.62 mW) | E17, B14, `make power-top` |
+| IR sum of both levels | at most 2.4% at peak load | 2.176% (tile 0.341% + top 1.835%, VSS) | B14, S15, `make ir-sum` |
 
 ## Closed
 
@@ -159,8 +144,9 @@ from a database until the rebuild ends (record `top_route_tenth.rst`).
   (runs V11 and V12, record `top_mutant_tests.rst`).
 - Power at TT on the final netlists with extracted parasitics: tile
   standby 3.51% of full load (run B13), 4K video on two tiles 13.85% of
-  full load (runs E9, E10 and E13). The IR sum of both levels is 2.176%
-  against 2.4% (`make ir-sum` on runs B13 and S14).
+  full load (runs E9, E10, E13 and E17). The IR sum of both levels is
+  2.176% against 2.4% (`make ir-sum` on runs B13 and S14, and on B14 and
+  S15).
 - RTL freeze at `34825f1`, declared here and in the specification,
   section 11. Coverage runs in CI. The later RTL changes each stand in a
   run record with the report line that asked for them; the last is the
@@ -184,46 +170,54 @@ from a database until the rebuild ends (record `top_route_tenth.rst`).
   parasitics (runs R11 to R13).
 - The top's hold (-5.8 ps at FF at 27 endpoints in S12, tile output
   pins wired straight to the top's registers beside them): the hold
-  buffer stage puts a buffer ahead of each endpoint under 2 ps, or 10 ps
+  buffer stage puts a buffer ahead of each endpoint under 2 ps, or 16 ps
   on a path launched at a tile's output pin, on the swap ECO's
   parasitics, each on free sites of its own two sites clear of every
   other cell and inside its register's fence, then routes the whole top
-  again, and the swap ECO runs once more (runs H4 and E13, record
-  `top_route_ninth.rst`). Sign-off reads hold +1.9 ps and setup
-  +9.0 ps (S14). Routing only the changed nets again stopped twice with
+  again, and the swap ECO runs once more (runs H6 and E17, record
+  `top_route_tenth.rst`). Sign-off reads hold +2.4 ps and setup
+  +12.9 ps (S15). Routing only the changed nets again stopped twice with
   DRT-1231 on a pin that the ECO had not touched (runs H2 and H3).
+- Flat timing of both netlists with each level's SPEF (`make
+  flat-timing` on runs B14 and E17) meets hold (+2.4 ps at FF) and setup
+  (+1.0 ps at SS). It had missed hold by 2.2 ps at FF on five tile
+  output paths into the registers beside them (runs B13 and E13), which
+  the top's timing read up to about 8 ps higher: the tile's Liberty view
+  has one table an output arc, the late path's delay without derate, as
+  OpenSTA's `write_timing_model` builds it, and the top reads it for
+  early paths too (record `top_route_tenth.rst`, section 2). The hold
+  stage now holds paths from a tile's output pin to 16 ps (10 ps
+  before), and the swap ECO gives their capture registers a slower
+  flavour while they stand under 10 ps (commits `f01a34b`, `731833f`).
 - Flat timing's port paths are judged against the top's own reference
   register, as sign-off chooses it among the top's registers alone; the
   flat session's own reference lay inside a tile (section 6 of record
   `top_route_ninth.rst`).
+- The tile's routing stage with the route stage changes of commits
+  `9d331ce` and `cd9eda3`: run B14 reprints B13's figures at every stage.
 
 ## Open items
 
-- Flat timing of both netlists (`make flat-timing` on runs B13 and E13)
-  misses hold by 2.2 ps at FF on five tile output paths into the
-  registers beside them (tile 3's `pix_out_data[90]`, tile 4's
-  `pix_out_data[80]`, `[89]` and `[100]`, and tile 3's `[114]`), which
-  sign-off reads at +1.9 ps or more on the tile's views: the flat
-  netlist reads up to about 7 ps less on such paths, and the hold stage's
-  10 ps margin there was judged before the whole top was routed again.
-  It stands on the pending list (`flat_timing`). Setup is met (+1.8 ps
-  at SS). The moved port figure (+10.2 ps) stands 1.2 ps above
-  sign-off's +9.0 ps on the same path, which was not traced further.
-  The cause was found by probes: the tile's Liberty view has one table
-  an output arc, the late path's delay without derate, as OpenSTA's
-  `write_timing_model` builds it, and the top reads it for early paths
-  too, about 8 ps late at FF (record `top_route_tenth.rst`, section 2).
-  The hold stage now holds paths from a tile's output pin to 16 ps and
-  the swap ECO gives their capture registers a slower flavour (commits
-  `f01a34b`, `731833f`); no run with them has reached the end of the
-  hold stage yet. A view with early tables of its own would close the
-  gap at its source; it was not made.
-- The top's routing stage takes 3.0 hours on eight threads (R16, 10,813
-  s), with no global-route overflow, and the hold stage, which routes the
-  whole top again, 2.2 hours on 14 threads (H4, 7,983 s). Both detailed
+- The tile's view hides how far its output paths' early delays lie
+  below the late ones: a probe on run B14 found 10 to 12 ps on the data
+  outputs and 50 to 117 ps on the single-bit flags (`blk_in_ready`,
+  `pix_out_valid`, `halo_rd_restart` and others) at FF. The 16 ps
+  margin covers the data paths, and flat timing shows the flags' hold
+  met; the top's own hold figures on those pins stay optimistic by that
+  much. A view with early tables of its own, read by the top for early
+  paths, would close the gap at its source; it was not made.
+- The top's routing stage takes 4,566 s on eight threads (R18; R16 took
+  10,813 s on an earlier machine), with no global-route overflow, and
+  the hold stage, which routes the whole top again, 2,702 s on 14
+  threads (H6; H4 took 7,983 s on the earlier machine). Both detailed
   routes end at the one M2 spacing violation between a gate copy's clock
-  net and VSS that stands at the same place as in run R13, and spend
-  about 40 minutes in iterations that do not remove it.
+  net and VSS that stands at the same place as in run R13, and run on
+  with it to the router's last iteration.
+- The swap ECO prints setup figures some 1,570 ps low between its
+  rounds after certain swaps (runs E10, E14, E17), from the timing kept
+  in the session; its final figures are computed again in whole and
+  read as a fresh session does. The cause inside the incremental timing
+  was not found.
 - Four of the top's mutant survivors and the tile's eight stand, none
   reachable by a port test by reasoning and probes, not proof.
 - Both levels are far above their planned cell counts.
