@@ -25,8 +25,11 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
+# The session of the func mode extracts once; the shift mode's session,
+# started from it with RFE_REPORT_MODE=shift, reads that SPEF.
+set report_mode [expr {[info exists ::env(RFE_REPORT_MODE)] ? $::env(RFE_REPORT_MODE) : "func"}]
 set spef [file rootname $::env(RFE_OUT)].spef
-if {$routed} {
+if {$routed && $report_mode eq "func"} {
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $spef
 }
@@ -34,27 +37,52 @@ if {$routed} {
 # ----------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------
-set channel [open $::env(RFE_OUT) w]
-puts $channel [format "corner             %s" $corner]
-puts $channel [format "parasitics         %s" [expr {$routed ? "extracted" : "placement"}]]
-foreach mode {func shift} {
-  read_constraints $mode
-  if {$routed} {
-    read_spef $spef
-  } else {
-    estimate_parasitics -placement
+# Each mode is read in a session of its own: read_sdc adds to the
+# constraints already read, so the shift SDC read after the func SDC in
+# one session timed shift at -4,838 ps at SS on run R18's routed top,
+# where shift alone reads +818 ps, as sign-off does.
+if {$report_mode eq "func"} {
+  set channel [open $::env(RFE_OUT) w]
+  puts $channel [format "corner             %s" $corner]
+  puts $channel [format "parasitics         %s" [expr {$routed ? "extracted" : "placement"}]]
+} else {
+  set channel [open $::env(RFE_OUT).$report_mode w]
+}
+read_constraints $report_mode
+if {$routed} {
+  read_spef $spef
+} else {
+  estimate_parasitics -placement
+}
+puts $channel [format "%-18s %.1f" ${report_mode}_setup_ps [expr {[sta::worst_slack_cmd max] * 1e12}]]
+puts $channel [format "%-18s %.1f" ${report_mode}_tns_ps   [expr {[sta::total_negative_slack_cmd max] * 1e12}]]
+puts $channel [format "%-18s %.1f" ${report_mode}_hold_ps  [expr {[sta::worst_slack_cmd min] * 1e12}]]
+if {$report_mode eq "func"} {
+  report_checks -path_delay max -group_path_count 1 -fields {slew cap fanout} -digits 1
+  report_checks -path_delay min -group_path_count 1 -fields {slew cap fanout} -digits 1
+  report_clock_skew -setup -digits 1
+  report_clock_skew -hold -digits 1
+  report_clock_latency -digits 1
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  close $channel
+  # The shift mode's figures, from a session of their own, join the report.
+  set shift_out $::env(RFE_OUT).shift
+  file delete -force $shift_out
+  exec env RFE_REPORT_MODE=shift openroad -exit -no_init flow/report.tcl >@ stdout 2>@ stderr
+  if {![file exists $shift_out]} {
+    error "report.tcl: the shift mode's session wrote no figures"
   }
-  puts $channel [format "%-18s %.1f" ${mode}_setup_ps [expr {[sta::worst_slack_cmd max] * 1e12}]]
-  puts $channel [format "%-18s %.1f" ${mode}_tns_ps   [expr {[sta::total_negative_slack_cmd max] * 1e12}]]
-  puts $channel [format "%-18s %.1f" ${mode}_hold_ps  [expr {[sta::worst_slack_cmd min] * 1e12}]]
-  if {$mode eq "func"} {
-    report_checks -path_delay max -group_path_count 1 -fields {slew cap fanout} -digits 1
-    report_checks -path_delay min -group_path_count 1 -fields {slew cap fanout} -digits 1
-    report_clock_skew -setup -digits 1
-    report_clock_skew -hold -digits 1
-    report_clock_latency -digits 1
-    report_check_types -max_slew -max_capacitance -max_fanout -violators
+  set in [open $shift_out r]
+  set shift_lines [read $in]
+  close $in
+  if {[llength [split [string trim $shift_lines] \n]] != 3} {
+    error "report.tcl: the shift mode's session wrote no three figures: $shift_lines"
   }
+  set channel [open $::env(RFE_OUT) a]
+  puts -nonewline $channel $shift_lines
+  file delete -force $shift_out
 }
 close $channel
-puts [exec cat $::env(RFE_OUT)]
+if {$report_mode eq "func"} {
+  puts [exec cat $::env(RFE_OUT)]
+}

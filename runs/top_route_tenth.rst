@@ -277,8 +277,40 @@ row ``flat_timing``), took 2,363 s and ended::
 With flat timing met, the ``flat_timing`` row was removed from the
 pending list, which is now empty.
 
-9. Open
-=======
+9. Stage reports: each mode in a session of its own
+====================================================
+
+``make top-reports`` on R18 printed shift setup -4,838.1 ps at SS
+(TNS -3,019,674 ps) on the routed top, where sign-off run S15 read
++818 ps. A probe that read the shift constraints alone on the same
+database and SPEF read +818.2 ps, on the path under a maximum delay from
+``u_ring_node.g_reg[0].g_rw.hold[1]`` into ``config_core[1]``, as
+sign-off does; the mixed session's worst path was not read.
+``flow/report.tcl`` read the shift SDC after the
+func SDC in one session, and ``read_sdc`` adds to what is already read.
+It now reads each mode in a session of its own (the func session starts
+the shift one, which reads its SPEF). The reports of the tile (B14) and
+the top (C32, R18) then read, in ps:
+
+==================  ======  ======  ======  ======  ======  ======
+Report              func    func    func    shift   shift   shift
+                    setup   TNS     hold    setup   TNS     hold
+==================  ======  ======  ======  ======  ======  ======
+tile, tree, SS      10.3    0.0     0.4     816.7   0.0     34.1
+tile, tree, FF      280.9   0.0     5.1     907.4   0.0     10.9
+tile, routed, SS    -4.2    -4.5    -2.4    815.7   0.0     31.4
+tile, routed, FF    283.0   0.0     -3.6    906.7   0.0     9.9
+top, tree, SS       6.1     0.0     16.4    818.3   0.0     64.8
+top, tree, FF       176.1   0.0     2.1     909.6   0.0     23.4
+top, routed, SS     -38.1   -43.8   1.0     818.2   0.0     58.1
+top, routed, FF     164.2   0.0     -12.6   909.4   0.0     21.5
+==================  ======  ======  ======  ======  ======  ======
+
+The func figures are as before the change, since func was read first;
+the routed ones are before the swap ECO, which mends them (E16).
+
+10. Open
+========
 
 - The tile's view is built from the late arrival alone, and the top's
   own timing reads the early paths from the tile's output pins 10 to

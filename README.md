@@ -193,6 +193,11 @@ come from earlier commits. runs/ records each run.
   register, as sign-off chooses it among the top's registers alone; the
   flat session's own reference lay inside a tile (section 6 of record
   `top_route_ninth.rst`).
+- The stage reports (`make tile-reports`, `top-reports`) read each mode
+  in a session of its own; with the shift SDC read after the func SDC in
+  one session they had printed shift setup -4,838 ps on the routed top,
+  where shift alone and sign-off read +818 ps (record
+  `top_route_tenth.rst`, section 9).
 - The tile's routing stage with the route stage changes of commits
   `9d331ce` and `cd9eda3`: run B14 reprints B13's figures at every stage.
 
