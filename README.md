@@ -229,12 +229,12 @@ come from earlier commits. runs/ records each run.
 - The top workload is run at 600 bits a block on 32-block stripes. At
   exactly 640 bits the link itself needs 20.04 cycles a received block
   (specification, section 6.2).
-- CI passed 16 of 16 steps on a fresh clone of `731833f` (`bash .ci/run`
-  with an empty HOME, about 1,900 s at the lowest priority beside the
-  tile's rebuild), and on `550803b` before it (about 3,340 s). The
-  commits after `731833f` change the documents, the run records and
-  the thread counts of `scripts/signoff.sh`, which CI does not run; CI
-  was not run on them.
+- CI passed 16 of 16 steps on a fresh clone of `03cf513` (`bash .ci/run`
+  with an empty HOME, about 1,950 s at the lowest priority beside the
+  project's scripts), and on `731833f` before it (about 1,900 s). The
+  commits after `03cf513` change the documents, the run records and
+  `flow/report.tcl` (the stage reports), which CI does not run; CI was
+  not run on them.
 
 ## Layout of the repository
 
