@@ -112,7 +112,7 @@ set_output_delay {*}$core_outside -min 0                  $core_outputs
 set ring_outside [at_mean_arrival ring_clk]
 
 set ring_inputs  [get_ports [list ring_in_data ring_in_valid ring_rst_n "scan_in\[$ring_chain\]"]]
-set ring_outputs [get_ports [list ring_out_data ring_out_valid "scan_out\[$ring_chain\]"]]
+set ring_outputs [get_ports [list ring_out_data ring_out_valid ring_pending "scan_out\[$ring_chain\]"]]
 
 set_input_delay  {*}$ring_outside -max 4000 $ring_inputs
 set_input_delay  {*}$ring_outside -min 0    $ring_inputs

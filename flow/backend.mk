@@ -12,7 +12,7 @@ tile-cts:         $(T)/7_cts.odb
 tile-route:       $(T)/8_route.odb
 tile-eco:         $(T)/8_eco.odb
 tile-final:       $(T)/9_final.gds
-tile-scan-sim:    $(T)/6_scan_sim.log
+tile-scan-sim:    scan-sim-tile
 tile-final-views: $(T)/9_final.lef $(T)/9_final_SS.lib $(T)/9_final_TT.lib $(T)/9_final_FF.lib
 tile-reports:     $(T)/7_cts_SS.rpt $(T)/7_cts_FF.rpt $(T)/8_route_SS.rpt $(T)/8_route_FF.rpt
 tile-skew:        $(T)/9_final.skew.rpt
@@ -65,12 +65,6 @@ $(T)/7_cts_%.rpt: $(T)/7_cts.odb flow/report.tcl
 $(T)/8_route_%.rpt: $(T)/8_route.odb flow/report.tcl
 	$(call run_logged,openroad,$(TILE_ENV) RFE_IN=$< RFE_CORNER=$* RFE_OUT=$@ $(OPENROAD) flow/report.tcl)
 
-$(T)/6_scan_sim.log: $(T)/6_stitch.odb scripts/scan_shift_sim.py tb/scan/scan_shift_tb.sv
-	python3 scripts/scan_shift_sim.py --netlist $(T)/6_stitch.v --chains $(T)/6_stitch.chains.json \
-	  --work build/backend/tile_scan > $@.next 2>&1 || (tail -30 $@.next; exit 1)
-	@mv $@.next $@
-	@tail -3 $@
-
 $(T)/9_final.skew.rpt: $(T)/9_final.odb scripts/clock_skew.py
 	python3 scripts/clock_skew.py --level tile --db $(T)/9_final.odb --settings $(TILE_SETTINGS) \
 	  --work build/backend/tile_skew > $@.next 2>&1 || (cat $@.next; exit 1)
@@ -88,7 +82,7 @@ top-eco:       $(P)/8_eco.odb
 top-hold:      $(P)/8_hold.odb
 top-post:      $(P)/8_post.odb
 top-final:     $(P)/9_final.gds
-top-scan-sim:  $(P)/6_scan_sim.log
+top-scan-sim:  scan-sim-top
 top-reports:   $(P)/7_cts_SS.rpt $(P)/7_cts_FF.rpt $(P)/8_route_SS.rpt $(P)/8_route_FF.rpt
 top-skew:      $(P)/9_final.skew.rpt
 
@@ -147,14 +141,6 @@ $(P)/7_cts_%.rpt: $(P)/7_cts.odb flow/report.tcl
 	$(call run_logged,openroad,$(TOP_FINAL_ENV) RFE_IN=$< RFE_CORNER=$* RFE_OUT=$@ $(OPENROAD) flow/report.tcl)
 $(P)/8_route_%.rpt: $(P)/8_route.odb flow/report.tcl
 	$(call run_logged,openroad,$(TOP_FINAL_ENV) RFE_IN=$< RFE_CORNER=$* RFE_OUT=$@ $(OPENROAD) flow/report.tcl)
-
-$(P)/6_scan_sim.log: $(P)/6_stitch.odb $(T)/9_final.v $(T)/6_stitch.chains.json scripts/scan_shift_sim.py tb/scan/scan_shift_tb.sv
-	python3 scripts/scan_shift_sim.py --netlist $(P)/6_stitch.v --chains $(P)/6_stitch.chains.json \
-	  --block rfe_tile $(T)/9_final.v $(T)/6_stitch.chains.json \
-	  --models tb/models/fakeram_256x128.v tb/models/fakeram7_256x32.v \
-	  --work build/backend/top_scan > $@.next 2>&1 || (tail -30 $@.next; exit 1)
-	@mv $@.next $@
-	@tail -3 $@
 
 $(P)/9_final.skew.rpt: $(P)/9_final.odb $(T)/9_final_SS.lib $(T)/9_final_FF.lib scripts/clock_skew.py
 	python3 scripts/clock_skew.py --level top --db $(P)/9_final.odb --settings $(TOP_SETTINGS) \

@@ -25,7 +25,16 @@ module rfe_ring_node #(
   /* verilator lint_on UNUSEDSIGNAL */
   output logic                 wr_core_valid,
   output logic [7:0]           wr_core_addr,
-  output logic [31:0]          wr_core_data
+  output logic [31:0]          wr_core_data,
+  // Crossing state for a stoppable core clock. status_quiet is high while
+  // status_core can change only through a write event or a core reset.
+  // core_synced says that the core copy is valid and that the ring holds
+  // the status present since status_quiet rose. ring_pending, a ring_clk
+  // register, says that a configuration or write event has yet to reach
+  // the core.
+  input  logic                 status_quiet,
+  output logic                 core_synced,
+  output logic                 ring_pending
 );
 
   localparam logic [1:0] OP_WRITE = 2'b01;
@@ -156,6 +165,49 @@ module rfe_ring_node #(
   // so a round lost to a reset of one side is repeated within a few cycles.
 
   // ----------------------------------------------------------------------
+  // Core presence
+  // ----------------------------------------------------------------------
+  // After a core reset the core stays down until the ring domain has seen it
+  // down, so a reset of any length is seen. While the ring domain sees the
+  // core down, or is itself in reset, it starts no configuration round and
+  // holds the toggle at 0; core_down_seen rises a ring cycle after the
+  // toggle is 0. A copy captured after core_up is therefore from a round
+  // that the ring domain started after it had seen the core leave reset.
+  logic core_up;
+  logic core_up_sync1;
+  logic core_up_sync2;
+  logic core_down_seen;
+  logic down_seen_sync1;
+  logic down_seen_sync2;
+  logic ring_sees_down;
+
+  always_ff @(posedge core_clk) begin
+    down_seen_sync1 <= core_down_seen;
+  end
+
+  always_ff @(posedge core_clk) begin
+    down_seen_sync2 <= down_seen_sync1;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      core_up <= 1'b0;
+    end else if (down_seen_sync2) begin
+      core_up <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    core_up_sync1 <= core_up;
+  end
+
+  always_ff @(posedge ring_clk) begin
+    core_up_sync2 <= core_up_sync1;
+  end
+
+  assign ring_sees_down = ~core_up_sync2;
+
+  // ----------------------------------------------------------------------
   // Configuration to core
   // ----------------------------------------------------------------------
   logic cfg_req;
@@ -167,14 +219,24 @@ module rfe_ring_node #(
   logic cfg_load;
   logic cfg_capture;
 
-  assign cfg_load    = ring_reset_n & (cfg_ack_sync2 == cfg_req);
-  assign cfg_capture = core_rst_n & (cfg_req_sync2 != cfg_seen);
+  // ring_rst_n is asserted asynchronously, so no round is loaded at the
+  // edge at which the registered reset takes effect
+  assign cfg_load    = ring_rst_n & ring_reset_n & core_up_sync2 & (cfg_ack_sync2 == cfg_req);
+  assign cfg_capture = core_up & (cfg_req_sync2 != cfg_seen);
 
   always_ff @(posedge ring_clk) begin
-    if (!ring_reset_n) begin
+    if (!ring_reset_n || ring_sees_down) begin
       cfg_req <= 1'b0;
     end else if (cfg_load) begin
       cfg_req <= ~cfg_req;
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (!ring_reset_n) begin
+      core_down_seen <= 1'b0;
+    end else begin
+      core_down_seen <= ring_sees_down & ~cfg_req;
     end
   end
 
@@ -194,20 +256,12 @@ module rfe_ring_node #(
     end
   end
 
-  // The first capture after a core reset is only acknowledged, because its
-  // held bus may have been loaded before a ring reset that was asserted
-  // during the core reset. The copy keeps its reset values and becomes valid
-  // on the second capture, which the ring side loads only after it has seen
-  // the core out of reset.
-  logic cfg_flushed;
-
+  // The copy keeps its reset values until the first capture after core_up
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      cfg_flushed <= 1'b0;
-      cfg_valid   <= 1'b0;
+      cfg_valid <= 1'b0;
     end else if (cfg_capture) begin
-      cfg_flushed <= 1'b1;
-      cfg_valid   <= cfg_flushed;
+      cfg_valid <= 1'b1;
     end
   end
 
@@ -301,7 +355,7 @@ module rfe_ring_node #(
       always_ff @(posedge core_clk) begin
         if (!core_rst_n) begin
           core_value <= RW_RESET[32*i +: 32];
-        end else if (cfg_capture && cfg_flushed) begin
+        end else if (cfg_capture) begin
           core_value <= hold;
         end
       end
@@ -421,5 +475,41 @@ module rfe_ring_node #(
   always_ff @(posedge ring_clk) begin
     wr_ack_sync2 <= wr_ack_sync1;
   end
+
+  // ======================================================================
+  // Crossings outstanding
+  // ======================================================================
+  // A configuration round loaded after a write is the second load after it,
+  // counted from the edge of the write; the third load follows the core's
+  // capture of that round. A ring reset counts as a write.
+  logic [1:0] cfg_rounds;
+
+  always_ff @(posedge ring_clk) begin
+    if (!ring_reset_n || write_fire) begin
+      cfg_rounds <= 2'd0;
+    end else if (cfg_load && cfg_rounds != 2'd2) begin
+      cfg_rounds <= cfg_rounds + 2'd1;
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    ring_pending <= (cfg_rounds != 2'd2) | wr_busy | wr_pending | write_fire;
+  end
+
+  // Status: a round loaded after the last change is acknowledged when the
+  // next one is loaded. The counter restarts while status can change, and
+  // in the cycle of a write event, whose effect on status_core comes at the
+  // next edge.
+  logic [1:0] st_rounds;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n || !status_quiet || wr_core_valid) begin
+      st_rounds <= 2'd0;
+    end else if (st_load && st_rounds != 2'd2) begin
+      st_rounds <= st_rounds + 2'd1;
+    end
+  end
+
+  assign core_synced = core_up & cfg_valid & (st_rounds == 2'd2);
 
 endmodule

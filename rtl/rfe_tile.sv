@@ -28,6 +28,7 @@ module rfe_tile
   output logic                        pix_out_last,
   input  logic                        pix_out_ready,
   output logic                        tile_idle,
+  output logic                        ring_pending,
   input  logic                        scan_en,
   // Scan chains are stitched after synthesis, and test_mode has no user
   // in the tile because the tile has no synchronizer of its own.
@@ -70,8 +71,14 @@ module rfe_tile
   logic [7:0]              wr_core_addr;
   logic [31:0]             status;
   logic [31:0]             blocks_done;
+  logic                    control_idle;
+  logic                    node_synced;
 
   assign status_core = {blocks_done, status, 32'd0};
+
+  // The top's gate stays open until the node's crossings have caught up,
+  // and ring_pending opens it again for a write on the ring.
+  assign tile_idle = control_idle & node_synced;
 
   // No beat is taken until the core copy of STRIPE_COLS is valid again
   assign blk_in_offer = blk_in_valid & config_valid;
@@ -96,7 +103,10 @@ module rfe_tile
     .status_core    (status_core),
     .wr_core_valid  (wr_core_valid),
     .wr_core_addr   (wr_core_addr),
-    .wr_core_data   (wr_core_data)
+    .wr_core_data   (wr_core_data),
+    .status_quiet   (control_idle),
+    .core_synced    (node_synced),
+    .ring_pending   (ring_pending)
   );
 
   // ----------------------------------------------------------------------
@@ -317,7 +327,7 @@ module rfe_tile
     .clear_count     (wr_core_data[8]),
     .status          (status),
     .blocks_done     (blocks_done),
-    .tile_idle       (tile_idle)
+    .tile_idle       (control_idle)
   );
 
   // ----------------------------------------------------------------------

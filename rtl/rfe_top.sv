@@ -87,7 +87,13 @@ module rfe_top
     .status_core    (status_core),
     .wr_core_valid  (ring_write_valid),
     .wr_core_addr   (ring_write_addr),
-    .wr_core_data   (ring_write_data)
+    .wr_core_data   (ring_write_data),
+    // The top's node is on the free-running core_clk
+    .status_quiet   (1'b1),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .core_synced    (),
+    .ring_pending   ()
+    /* verilator lint_on PINCONNECTEMPTY */
   );
 
   assign ring_out_data  = ring_data[TILES];
@@ -168,6 +174,9 @@ module rfe_top
     logic          halo_busy;
     logic          stream_busy;
     logic          tile_idle;
+    logic          ring_pending;
+    logic          ring_pending_sync1;
+    logic          ring_pending_sync2;
     logic [64:0]   slice_data;
     logic          slice_valid;
     logic          slice_ready;
@@ -204,11 +213,23 @@ module rfe_top
     // sees edges for the rest of the reset. The synchronizer at the spine's
     // foot then reaches the gates through this register only, since the
     // gate beside the tile's clock pin is clocked about 350 ps early.
+    // The gate also opens while the tile's ring node has a configuration or
+    // write event to carry to the core, and stays open until the node
+    // reports that the core copy and the ring's status have caught up.
+    always_ff @(posedge core_clk) begin
+      ring_pending_sync1 <= ring_pending;
+    end
+
+    always_ff @(posedge core_clk) begin
+      ring_pending_sync2 <= ring_pending_sync1;
+    end
+
     always_ff @(posedge core_clk) begin
       if (!core_rst_n_sync) begin
         open <= 1'b1;
       end else begin
-        open <= !tile_stopped[t] || buffer_busy[t] || slice_busy || halo_busy || stream_busy || !tile_idle;
+        open <= !tile_stopped[t] || buffer_busy[t] || slice_busy || halo_busy || stream_busy || !tile_idle
+             || ring_pending_sync2;
       end
     end
 
@@ -319,6 +340,7 @@ module rfe_top
       .pix_out_last    (pix_last),
       .pix_out_ready   (tile_pix_ready),
       .tile_idle       (tile_idle),
+      .ring_pending    (ring_pending),
       .scan_en         (scan_en),
       .test_mode       (test_mode),
       .scan_in         (scan_in[TILE_SCAN_CHAINS*t +: TILE_SCAN_CHAINS]),

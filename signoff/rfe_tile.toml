@@ -47,6 +47,11 @@ from   = ["*cfg_req", "*cfg_seen", "*st_req", "*st_seen", "*wr_req", "*wr_seen"]
 reason = "toggle handshakes of the ring node between ring_clk and core_clk"
 
 [[crossing]]
+scheme = "synchroniser"
+from   = ["*core_up", "*core_down_seen", "*ring_pending"]
+reason = "level handshake of the core's presence after a core reset, and the ring node's outstanding crossings that hold the tile's clock gate open"
+
+[[crossing]]
 scheme = "qualified"
 from   = ["*g_rw.hold", "*g_status.hold", "*wr_hold", "*wr_hold_valid"]
 reason = "held buses, captured only on a synchronized toggle of their own handshake"

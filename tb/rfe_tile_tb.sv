@@ -159,6 +159,7 @@ module rfe_tile_tb;
     .pix_out_last    (pix_out_last),
     .pix_out_ready   (pix_out_ready),
     .tile_idle       (tile_idle),
+    .ring_pending    (),
     .scan_en         (1'b0),
     .test_mode       (1'b0),
     .scan_in         ({TILE_SCAN_CHAINS{1'b0}}),
@@ -760,10 +761,11 @@ module rfe_tile_tb;
       check_progress("the end of the stream");
     end
 
-    // Nothing further may leave, and the tile must go idle
-    core_wait(64);
+    // Nothing further may leave, and the tile must go idle once two status
+    // rounds of the ring node have passed (at most 7 ring_clk cycles)
+    core_wait(int'($ceil(7.0 * RING_PERIOD_NS / core_period_ns)));
     if (tile_idle !== 1'b1) begin
-      fail($sformatf("tile_%s: tile_idle low 64 cycles after the last output", case_name));
+      fail($sformatf("tile_%s: tile_idle low 7 ring_clk cycles after the last output", case_name));
     end
     if (pix_last_count != row_count || halo_last_count != row_count || blk_last_count != row_count) begin
       fail($sformatf("tile_%s: %0d rows in, %0d pix_out_last, %0d halo_wr_last, expected %0d",

@@ -37,7 +37,7 @@ set pin_order {
   halo_rd_data halo_rd_valid halo_rd_ready halo_rd_restart
   halo_wr_data halo_wr_valid halo_wr_last halo_wr_ready
   pix_out_data pix_out_valid pix_out_last pix_out_ready
-  tile_idle
+  tile_idle ring_pending
   scan_en test_mode scan_in scan_out
   ring_out_data ring_out_valid
 }

@@ -54,6 +54,7 @@ module rfe_tile_x_tb;
   wire                         pix_out_valid;
   wire                         pix_out_last;
   wire                         tile_idle;
+  wire                         ring_pending;
   wire  [TILE_SCAN_CHAINS-1:0] scan_out;
   wire  [7:0]                  ring_out_data;
   wire                         ring_out_valid;
@@ -82,6 +83,7 @@ module rfe_tile_x_tb;
     .pix_out_last    (pix_out_last),
     .pix_out_ready   (1'b1),
     .tile_idle       (tile_idle),
+    .ring_pending    (ring_pending),
     .scan_en         (1'b0),
     .test_mode       (1'b0),
     .scan_in         ({TILE_SCAN_CHAINS{1'b0}}),
@@ -130,11 +132,12 @@ module rfe_tile_x_tb;
   // ----------------------------------------------------------------------
   // Checks
   // ----------------------------------------------------------------------
-  localparam int SIGNALS = 9;
+  localparam int SIGNALS     = 10;
+  localparam int RING_SIGNAL = 9;
 
-  wire [SIGNALS-1:0] core_controls = {blk_in_ready, halo_rd_ready, halo_rd_restart, halo_wr_valid,
+  wire [SIGNALS-1:0] core_controls = {1'b0, blk_in_ready, halo_rd_ready, halo_rd_restart, halo_wr_valid,
                                       halo_wr_last, pix_out_valid, pix_out_last, tile_idle, 1'b0};
-  wire [SIGNALS-1:0] ring_controls = {8'h00, ring_out_valid};
+  wire [SIGNALS-1:0] ring_controls = {ring_pending, 8'h00, ring_out_valid};
 
   integer unknown_cycles [SIGNALS];
   real    first_unknown  [SIGNALS];
@@ -157,7 +160,7 @@ module rfe_tile_x_tb;
 
   always @(posedge core_clk) begin
     if (core_check) begin
-      for (int signal = 1; signal < SIGNALS; signal++) begin
+      for (int signal = 1; signal < RING_SIGNAL; signal++) begin
         if (core_controls[signal] !== 1'b0 && core_controls[signal] !== 1'b1) note_unknown(signal);
       end
     end
@@ -165,10 +168,14 @@ module rfe_tile_x_tb;
 
   always @(posedge ring_clk) begin
     if (ring_check && ring_controls[0] !== 1'b0 && ring_controls[0] !== 1'b1) note_unknown(0);
+    if (ring_check && ring_controls[RING_SIGNAL] !== 1'b0 && ring_controls[RING_SIGNAL] !== 1'b1) begin
+      note_unknown(RING_SIGNAL);
+    end
   end
 
   function [8*16-1:0] signal_name(input integer signal);
     case (signal)
+      9:       signal_name = "ring_pending";
       8:       signal_name = "blk_in_ready";
       7:       signal_name = "halo_rd_ready";
       6:       signal_name = "halo_rd_restart";

@@ -102,6 +102,7 @@ module rfe_tile_video_tb;
     .pix_out_last    (pix_out_last),
     .pix_out_ready   (1'b1),
     .tile_idle       (tile_idle),
+    .ring_pending    (),
     .scan_en         (1'b0),
     .test_mode       (1'b0),
     .scan_in         ({TILE_SCAN_CHAINS{1'b0}}),

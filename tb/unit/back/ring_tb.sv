@@ -58,7 +58,10 @@ module ring_tb;
     .status_core    (top_status),
     .wr_core_valid  (wr_valid[0]),
     .wr_core_addr   (wr_addr[0]),
-    .wr_core_data   (wr_data[0])
+    .wr_core_data   (wr_data[0]),
+    .status_quiet   (1'b1),
+    .core_synced    (),
+    .ring_pending   ()
   );
 
   for (genvar t = 0; t < 2; t++) begin : g_tile
@@ -80,7 +83,10 @@ module ring_tb;
       .status_core    (tile_status[t]),
       .wr_core_valid  (wr_valid[t+1]),
       .wr_core_addr   (wr_addr[t+1]),
-      .wr_core_data   (wr_data[t+1])
+      .wr_core_data   (wr_data[t+1]),
+      .status_quiet   (1'b1),
+      .core_synced    (),
+      .ring_pending   ()
     );
   end
 
