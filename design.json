@@ -37,7 +37,7 @@
     "data": ["tests/cases"],
     "plusargs": ["+test=workload", "+test=edges", "+test=stalls", "+test=video", "+test=ring",
                  "+test=resets", "+test=keep", "+test=errors", "+test=codes",
-                 "+test=phases", "+test=flags"]
+                 "+test=phases", "+test=flags", "+test=crossings"]
   },
   "spec": "doc/specification.rst",
   "model": "model/rfe_model.py",

@@ -399,6 +399,22 @@ module rfe_top_tb;
   int           discard_to      [TILES][STOP_SLOTS];
   int           discard_base    [TILES];
 
+  // beats of single-row tests: counted per output row, or taken without a
+  // check while a test only counts them
+  int           row_beats       [TILES];
+  int           last_row_beats  [TILES];
+  bit           past_reported   [TILES];
+  bit           row_mode          = 1'b0;
+  bit           absorb_beats    [TILES];
+  int           absorbed        [TILES];
+  int           absorbed_row    [TILES];
+
+  // s_axis_tready against the reset ports
+  bit           ready_watch       = 1'b0;
+  int           early_ready       = 0;
+  realtime      early_ready_ns    = 0.0;
+  realtime      ready_rise_ns     = -1.0;
+
   bit           core_reset_check  = 1'b0;
   bit           reset_acted       = 1'b0;
   bit           ring_reset_check  = 1'b0;
@@ -503,6 +519,18 @@ module rfe_top_tb;
       end
     end
 
+    // ready against the reset ports
+    if (ready_watch && s_axis_tready === 1'b1) begin
+      if (!core_rst_n || !ring_rst_n) begin
+        if (early_ready == 0) begin
+          early_ready_ns = $realtime;
+        end
+        early_ready++;
+      end else if (ready_rise_ns < 0.0) begin
+        ready_rise_ns = $realtime;
+      end
+    end
+
     // link transfer
     if (s_axis_tvalid && s_axis_tready) begin
       int tile;
@@ -553,7 +581,15 @@ module rfe_top_tb;
       end
 
       if (m_axis_tvalid[t] && m_axis_tready[t]) begin
-        check_output(t, beat);
+        if (absorb_beats[t]) begin
+          absorbed[t]++;
+          if (beat[128]) begin
+            absorbed_row[t] = absorbed[t];
+          end
+          last_output_cycle = core_cycle;
+        end else begin
+          check_output(t, beat);
+        end
       end
 
       hold_seen[t] = m_axis_tvalid[t] && !m_axis_tready[t];
@@ -567,9 +603,18 @@ module rfe_top_tb;
     logic [131:0] expected;
 
     position = expect_pos[t];
+    row_beats[t]++;
+    if (beat[128]) begin
+      last_row_beats[t] = row_beats[t];
+      row_beats[t]      = 0;
+    end
     if (position >= expect_limit[t]) begin
-      report_error($sformatf("stream %0d: beat %0d (tlast %0d, data %032x) is past the expected end of the stream (%0d beats)",
-                             t, position, beat[128], beat[127:0], expect_limit[t]));
+      // single-row tests report the first beat past a row's end only
+      if (!row_mode || !past_reported[t]) begin
+        report_error($sformatf("stream %0d: beat %0d (tlast %0d, data %032x) is past the expected end of the stream (%0d beats)",
+                               t, position, beat[128], beat[127:0], expect_limit[t]));
+      end
+      past_reported[t] = 1'b1;
     end else if (tile_sent[t] <= resume_guard[t]) begin
       report_error($sformatf("stream %0d: beat at cycle %0d came before the frame start that the tile resumes at was sent",
                              t, core_cycle));
@@ -581,7 +626,10 @@ module rfe_top_tb;
         CHECK_ZERO: expected[127:0] = '0;
         default: ;
       endcase
-      if (beat !== expected[128:0]) begin
+      if (beat !== expected[128:0] && row_mode) begin
+        report_error($sformatf("stream %0d: beat %0d of a row of %0d beats at cycle %0d: expected tlast %0d data %032x, got tlast %0d data %032x",
+                               t, index, pix_count[t], core_cycle, expected[128], expected[127:0], beat[128], beat[127:0]));
+      end else if (beat !== expected[128:0]) begin
         report_error($sformatf("stream %0d: beat %0d of pix_t%0d.hex (pass %0d, output row %0d) at cycle %0d: expected tlast %0d data %032x, got tlast %0d data %032x",
                                t, index, t, position / pix_count[t], out_rows[t], core_cycle,
                                expected[128], expected[127:0], beat[128], beat[127:0]));
@@ -607,6 +655,7 @@ module rfe_top_tb;
   int           ring_bytes         = 0;
   int           ring_partial       = 0;
   realtime      ring_first_byte_ns = 0.0;
+  realtime      ring_sent_ns       = 0.0;
   logic [47:0]  ring_frames      [$];
   realtime      ring_frame_times [$];
 
@@ -669,6 +718,7 @@ module rfe_top_tb;
 
     frame = ring_frame(op, hop, address, data);
     ring_send(frame, start_ns);
+    ring_sent_ns = start_ns;
 
     waited = 0;
     while (ring_frames.size() == 0 && waited < RING_TIMEOUT) begin
@@ -2094,6 +2144,879 @@ module rfe_top_tb;
   endtask
 
   // ======================================================================
+  // Single rows of flat blocks
+  // ======================================================================
+  // Each row is a frame start of flat blocks at a level of its own, so
+  // every pixel of a row processed at the right width is that level.
+  localparam int ROW_WORDS    = 512;
+  localparam int ROW_LEVELS   = 13;
+  localparam int ROW_QUIET    = 100;
+  localparam int ROW_WAIT     = 4000;
+  localparam int CONFIG_WAIT  = 9;
+  localparam int HDR_RESERVED = 52;
+
+  logic [63:0] row_words      [TILES][ROW_WORDS];
+  int          row_size       [TILES];
+  int          row_link_beats [TILES];
+  int          row_link_count = 0;
+  int          rows_built     = 0;
+
+  function automatic logic [127:0] flat_pixels(int level);
+    return {4{2'b00, 10'(level), 10'(level), 10'(level)}};
+  endfunction
+
+  // Levels step by 32 from 512 and stay below the escape prefix.
+  task automatic queue_row(int t, int blocks, bit first_col, bit last_col, output int level, output int block_words);
+    logic [63:0] block [$];
+    level = 512 + 32 * (rows_built % ROW_LEVELS);
+    rows_built++;
+    flat_block(level, 1'b0, block);
+    block_words = block.size();
+    if (row_size[t] + blocks * block_words > ROW_WORDS) begin
+      report_error("row longer than the bench holds");
+      return;
+    end
+    for (int b = 0; b < blocks; b++) begin
+      block[0][HDR_FIRST_COL] = first_col && b == 0;
+      block[0][HDR_LAST_COL]  = last_col && b == blocks - 1;
+      foreach (block[w]) begin
+        row_words[t][row_size[t]++] = block[w];
+      end
+    end
+  endtask
+
+  // One link beat of each tile in turn, TLAST on each tile's last beat
+  task automatic load_rows();
+    bit more;
+    if (link_pending || link_next < link_stop) begin
+      report_error("rows loaded while the link still offers beats");
+    end
+    row_link_count = 0;
+    more           = 1'b1;
+    for (int t = 0; t < TILES; t++) begin
+      row_link_beats[t] = (row_size[t] + 3) / 4;
+    end
+    for (int beat = 0; more; beat++) begin
+      more = 1'b0;
+      for (int t = 0; t < TILES; t++) begin
+        logic [255:0] data;
+        logic [31:0]  keep;
+        if (4 * beat >= row_size[t]) continue;
+        data = '0;
+        keep = '0;
+        for (int w = 0; w < 4 && 4 * beat + w < row_size[t]; w++) begin
+          data[64 * w +: 64] = row_words[t][4 * beat + w];
+          keep[8 * w +: 8]   = 8'hff;
+        end
+        link_mem[row_link_count++] = {(4 * beat + 4 >= row_size[t]), 3'(t), keep, data};
+        more = 1'b1;
+      end
+    end
+    for (int t = 0; t < TILES; t++) begin
+      row_size[t] = 0;
+    end
+    link_next = 0;
+    link_stop = 0;
+  endtask
+
+  task automatic offer_rows();
+    link_stop = row_link_count;
+  endtask
+
+  // Pixel beats of a row processed at `width`: 12 for a FIRST_COL block 0,
+  // 16 for every later block and 20 for a LAST_COL block
+  task automatic expect_row(int t, int width, int level, bit first_col, bit last_col);
+    int count;
+    count = 0;
+    for (int b = 0; b < width; b++) begin
+      int beats;
+      beats = (b == 0) ? (first_col ? 12 : 0) : ((last_col && b == width - 1) ? 20 : 16);
+      repeat (beats) begin
+        pix_mem[t * PIX_DEPTH + count]    = {4'b0000, flat_pixels(level)};
+        beat_check[t * PIX_DEPTH + count] = CHECK_EXACT;
+        count++;
+      end
+    end
+    pix_mem[t * PIX_DEPTH + count - 1][128] = 1'b1;
+    pix_count[t]      = count;
+    expect_pos[t]     = 0;
+    expect_limit[t]   = count;
+    out_rows[t]       = 0;
+    resume_guard[t]   = -1;
+    row_beats[t]      = 0;
+    last_row_beats[t] = 0;
+    past_reported[t]  = 1'b0;
+    tile_active[t]    = 1'b1;
+  endtask
+
+  task automatic wait_output_quiet();
+    int start;
+    start = core_cycle;
+    while (core_cycle - last_output_cycle < ROW_QUIET && core_cycle - start < PROGRESS_CYCLES) begin
+      @(negedge core_clk);
+    end
+  endtask
+
+  // Waits for the expected beats of every active stream and a quiet spell
+  // after them, then names any stream whose row ended elsewhere.
+  task automatic wait_rows(string what);
+    int progress;
+    bit done;
+    progress = core_cycle;
+    forever begin
+      done = 1'b1;
+      for (int t = 0; t < TILES; t++) begin
+        if (tile_active[t] && expect_pos[t] < expect_limit[t]) done = 1'b0;
+      end
+      if (done) break;
+      @(negedge core_clk);
+      if (last_output_cycle > progress) progress = last_output_cycle;
+      if (core_cycle - progress > ROW_WAIT) break;
+    end
+    wait_output_quiet();
+    for (int t = 0; t < TILES; t++) begin
+      if (!tile_active[t]) continue;
+      if (expect_pos[t] != expect_limit[t] || last_row_beats[t] != expect_limit[t]) begin
+        report_error($sformatf("%s: stream %0d gave %0d pixel beats, TLAST after %0d, expected %0d",
+                               what, t, expect_pos[t], last_row_beats[t], expect_limit[t]));
+      end
+      tile_active[t] = 1'b0;
+    end
+  endtask
+
+  // A whole row for each listed tile, offered at once. The list is a
+  // queue because Verilator unrolls loops of constant length, and with
+  // them every task that they call.
+  task automatic run_rows(int tiles [$], int width, int blocks, bit last_col, string what);
+    int level;
+    int words;
+    foreach (tiles[i]) begin
+      queue_row(tiles[i], blocks, 1'b1, last_col, level, words);
+      expect_row(tiles[i], width, level, 1'b1, last_col);
+    end
+    load_rows();
+    offer_rows();
+    wait_link_at(row_link_count);
+    wait_rows(what);
+  endtask
+
+  // ======================================================================
+  // Ring timing and reset pulses
+  // ======================================================================
+  // The last byte of the latest frame that ring_access sent reaches hop h
+  // at this time.
+  function automatic realtime frame_end_ns(int hop);
+    return ring_sent_ns + (5.5 + real'(hop)) * RING_PERIOD;
+  endfunction
+
+  task automatic wait_until(realtime when);
+    if (when > $realtime) #(when - $realtime);
+  endtask
+
+  task automatic clear_ring_queue();
+    ring_frames.delete();
+    ring_frame_times.delete();
+    ring_bytes = 0;
+  endtask
+
+  realtime core_release_ns = 0.0;
+  realtime ring_release_ns = 0.0;
+
+  // Core reset from now for `cycles` rising edges, released just after
+  // the last one. With ring_cycles above 0 the ring reset is asserted
+  // `lead` core periods before that release and held for ring_cycles ring
+  // periods.
+  task automatic reset_overlap(int cycles, real lead, int ring_cycles);
+    core_rst_n      = 1'b0;
+    stable_check    = 1'b0;
+    ring_release_ns = -1.0;
+    fork
+      begin
+        repeat (RESET_GRACE) @(posedge core_clk);
+        core_reset_check = 1'b1;
+        repeat (cycles - RESET_GRACE) @(posedge core_clk);
+        #(core_period_ns / 8.0);
+        core_reset_check = 1'b0;
+        core_rst_n       = 1'b1;
+        core_release_ns  = $realtime;
+      end
+      begin
+        if (ring_cycles > 0) begin
+          int      whole;
+          realtime start;
+          whole = int'($ceil(lead));
+          repeat (cycles - whole) @(posedge core_clk);
+          #(core_period_ns / 8.0 + (real'(whole) - lead) * core_period_ns);
+          ring_rst_n = 1'b0;
+          start      = $realtime;
+          repeat (RESET_GRACE) @(posedge ring_clk);
+          ring_reset_check = 1'b1;
+          wait_until(start + ring_cycles * RING_PERIOD);
+          ring_reset_check = 1'b0;
+          ring_rst_n       = 1'b1;
+          ring_release_ns  = $realtime;
+        end
+      end
+    join
+    for (int t = 0; t < TILES; t++) begin
+      hold_seen[t] = 1'b0;
+    end
+    stable_check = 1'b1;
+    if (ring_cycles > 0) begin
+      clear_ring_queue();
+    end
+  endtask
+
+  // Asserted on a falling edge, released just after a rising one
+  task automatic ring_reset_on_edges(int cycles);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    repeat (RESET_GRACE) @(posedge ring_clk);
+    ring_reset_check = 1'b1;
+    repeat (cycles - RESET_GRACE) @(posedge ring_clk);
+    #(RING_PERIOD / 8.0);
+    ring_reset_check = 1'b0;
+    ring_rst_n       = 1'b1;
+    clear_ring_queue();
+    wait_ring(RESET_GRACE + 1);
+  endtask
+
+  function automatic int tries_or(int count);
+    int value;
+    if ($value$plusargs("tries=%d", value)) return value;
+    return count;
+  endfunction
+
+  // ======================================================================
+  // Ring crossings of a stopped tile
+  // ======================================================================
+  localparam int WIDTH_OLD   = 6;
+  localparam int WIDTH_NEW   = 7;
+  localparam int WIDTH_TRIES = 16;
+  localparam int PROBE_STEP  = 10;
+  localparam int PROBE_STEPS = 11;
+
+  // The tile runs one row at `width` and is stopped, so that its core
+  // holds that width while its clock is gated.
+  task automatic run_and_stop(int t, int width);
+    write_enable(1 << t);
+    ring_write(t + 1, REG_STRIPE_COLS, 32'(width));
+    ring_write(t + 1, REG_STATUS, 32'h0000_0107);
+    wait_until(frame_end_ns(t + 1) + CONFIG_WAIT * RING_PERIOD);
+    run_rows('{t}, width, width, 1'b1, $sformatf("row of %0d blocks for tile %0d", width, t));
+    write_enable(0);
+    wait_gates(0);
+  endtask
+
+  // Bring-up of a stopped tile: the new width is written while the tile is
+  // gated, the enable CONFIG_WAIT ring cycles after that frame, and the
+  // row's first beat is offered `delay` core cycles after the enable
+  // frame's last byte. A frame start that meets the splitter before the
+  // enable is discarded, which the ring's 8-cycle allowance permits, and
+  // then the whole row must be discarded and counted.
+  task automatic width_try(int t, int delay, string what, output bit ran);
+    int level;
+    int words;
+    int waited;
+    ring_write(0, REG_DISCARDED + 8'(t), 32'h0);
+    ring_write(t + 1, REG_STRIPE_COLS, 32'(WIDTH_NEW));
+    wait_until(frame_end_ns(t + 1) + CONFIG_WAIT * RING_PERIOD);
+    queue_row(t, WIDTH_NEW, 1'b1, 1'b1, level, words);
+    expect_row(t, WIDTH_NEW, level, 1'b1, 1'b1);
+    load_rows();
+    fork
+      write_enable(1 << t);
+      begin
+        @(negedge ring_clk);
+        #(5.5 * RING_PERIOD + delay * core_period_ns);
+        offer_rows();
+      end
+    join
+    wait_link_at(row_link_count);
+
+    waited = 0;
+    while (expect_pos[t] == 0 && waited < ROW_WAIT / 10) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    ran = (expect_pos[t] != 0);
+    if (ran) begin
+      wait_rows(what);
+    end else begin
+      tile_active[t]  = 1'b0;
+      expect_limit[t] = 0;
+      expect_register(0, REG_DISCARDED + 8'(t), 32'(row_link_beats[t]),
+                      $sformatf("DISCARDED_%0d after the %s gave no pixel beats", t, what));
+    end
+    wait_ring(STATUS_AGE);
+    expect_register(t + 1, REG_STATUS, 32'h0, tile_register(t, {"STATUS after the ", what}));
+  endtask
+
+  // Tile 7's node takes the STRIPE_COLS frame one ring cycle after the
+  // top's node takes an enable frame sent right behind it, so a row
+  // offered `delay` core cycles after that shows when the width is in
+  // effect. Outcomes: 0 discarded, 1 old width, 2 new width, 3 other.
+  task automatic width_probe(int delay, output int outcome);
+    int          tile;
+    int          level;
+    int          words;
+    realtime     start_ns;
+    realtime     second_ns;
+    logic [47:0] answer;
+    int          waited;
+
+    // the core takes the old width through an open gate
+    tile = TILES - 1;
+    write_enable(1 << tile);
+    ring_write(tile + 1, REG_STRIPE_COLS, 32'(WIDTH_OLD));
+    ring_write(tile + 1, REG_STATUS, 32'h0000_0107);
+    wait_until(frame_end_ns(tile + 1) + CONFIG_WAIT * RING_PERIOD);
+    write_enable(0);
+    wait_gates(0);
+
+    queue_row(tile, WIDTH_NEW, 1'b1, 1'b1, level, words);
+    load_rows();
+    absorbed[tile]     = 0;
+    absorbed_row[tile] = 0;
+    absorb_beats[tile] = 1'b1;
+    fork
+      begin
+        ring_send(ring_frame(OP_WRITE, tile + 1, REG_STRIPE_COLS, 32'(WIDTH_NEW)), start_ns);
+        ring_send(ring_frame(OP_WRITE, 0, REG_TILE_ENABLE, 32'(1 << tile)), second_ns);
+        waited = 0;
+        while (ring_frames.size() < 2 && waited < RING_TIMEOUT) begin
+          @(negedge ring_clk);
+          waited++;
+        end
+        if (ring_frames.size() != 2) begin
+          report_error("width probe: the two ring frames did not return");
+        end
+        while (ring_frames.size() != 0) begin
+          answer = ring_frames.pop_front();
+          void'(ring_frame_times.pop_front());
+          if (answer[7:6] != OP_DONE) begin
+            report_error($sformatf("width probe: ring frame came back as %012x, not marked done", answer));
+          end
+        end
+      end
+      begin
+        @(negedge ring_clk);
+        #((5.5 + real'(tile + 1)) * RING_PERIOD + delay * core_period_ns);
+        offer_rows();
+      end
+    join
+    enable_mask = 1 << tile;
+    wait_link_at(row_link_count);
+    wait_core(ROW_WAIT / 10);
+    wait_output_quiet();
+    absorb_beats[tile] = 1'b0;
+
+    if (absorbed[tile] == 0) outcome = 0;
+    else if (absorbed[tile] == 92 && absorbed_row[tile] == 92) outcome = 1;
+    else if (absorbed[tile] == 112 && absorbed_row[tile] == 112) outcome = 2;
+    else outcome = 3;
+    $display("  width probe: row offered %0d core cycles after the STRIPE_COLS frame reached tile %0d: %0d pixel beats, TLAST after %0d",
+             delay, tile, absorbed[tile], absorbed_row[tile]);
+    if (outcome == 3 || (delay * core_period_ns >= 8.0 * RING_PERIOD && outcome != 2)) begin
+      report_error($sformatf("width probe: a frame start offered %0d core cycles after both writes gave %0d pixel beats, TLAST after %0d, expected 112 at width %0d",
+                             delay, absorbed[tile], absorbed_row[tile], WIDTH_NEW));
+    end
+  endtask
+
+  // Sixteen tries step through the tiles, and through offers of 22 to 46
+  // core cycles after the enable frame in steps of four. The enable reaches
+  // the splitter up to a configuration round (three ring cycles) after its
+  // frame, so an early offer may meet a stopped tile, and half the rows at
+  // least must run. Tile 7 starts from width 9.
+  task automatic test_gated_width();
+    int tries;
+    int failed;
+    int errors;
+    int rows_ran;
+    int outcome;
+    int first_new;
+
+    tries    = tries_or(WIDTH_TRIES);
+    failed   = 0;
+    rows_ran = 0;
+    wait_gates(0);
+    for (int i = 0; i < tries; i++) begin
+      int    t;
+      int    delay;
+      bit    ran;
+      string what;
+      t      = i % TILES;
+      delay  = 22 + (4 * i) % 28;
+      errors = error_count;
+      if (i == 0) begin
+        what = $sformatf("first row after power-up, offered %0d core cycles after the enable", delay);
+      end else begin
+        run_and_stop(t, (t == TILES - 1) ? 9 : WIDTH_OLD);
+        what = $sformatf("row of %0d blocks for tile %0d, offered %0d core cycles after the enable", WIDTH_NEW, t, delay);
+      end
+      width_try(t, delay, what, ran);
+      if (ran) rows_ran++;
+      if (error_count != errors) failed++;
+      $display("try %0d: %s: %s, %s", i, what, ran ? "row ran" : "row discarded",
+               (error_count != errors) ? "failed" : "passed");
+    end
+    $display("gated width: %0d of %0d tries failed, %0d rows ran", failed, tries, rows_ran);
+    if (2 * rows_ran < tries) begin
+      report_error($sformatf("gated width: only %0d of %0d rows ran, too few to judge the width", rows_ran, tries));
+    end
+
+    // latency of the width through a gated node, in steps of a ring
+    // cycle, then of two core cycles below the first step at the new width
+    first_new = -1;
+    for (int step = 0; step < PROBE_STEPS; step++) begin
+      width_probe(step * PROBE_STEP, outcome);
+      if (outcome == 2 && first_new < 0) first_new = step * PROBE_STEP;
+      if (outcome != 2) first_new = -1;
+    end
+    if (first_new > 0) begin
+      int coarse;
+      coarse = first_new;
+      for (int delay = coarse - PROBE_STEP + 2; delay < coarse; delay += 2) begin
+        width_probe(delay, outcome);
+        if (outcome == 2 && first_new == coarse) first_new = delay;
+        if (outcome != 2) first_new = coarse;
+      end
+    end
+    if (first_new >= 0) begin
+      $display("gated width: rows offered %0d core cycles (%0.1f ring cycles) or more after the STRIPE_COLS frame's last byte reached the node ran at the new width",
+               first_new, real'(first_new) * core_period_ns / RING_PERIOD);
+    end else begin
+      report_error("gated width: no row of the latency probe ran at the new width");
+    end
+  endtask
+
+  // Each try starts the row a core cycle later against the disable frame.
+  // The 42 tries span more than a status round (three ring cycles and a few
+  // core cycles), so the gate closes at every phase of it, and a round cut
+  // by the gate shows in a stale count.
+  localparam int COUNT_WIDTH = 7;
+  localparam int COUNT_TRIES = 42;
+
+  task automatic test_gated_count();
+    int blocks [TILES];
+    int tries;
+    int failed;
+    int errors;
+
+    foreach (blocks[t]) begin
+      blocks[t] = 0;
+    end
+    tries  = tries_or(COUNT_TRIES);
+    failed = 0;
+    for (int i = 0; i < tries; i++) begin
+      int t;
+      int level;
+      int words;
+      t      = i % TILES;
+      errors = error_count;
+      queue_row(t, COUNT_WIDTH, 1'b1, 1'b1, level, words);
+      expect_row(t, COUNT_WIDTH, level, 1'b1, 1'b1);
+      load_rows();
+      write_enable(1 << t);
+      if (i < TILES) begin
+        ring_write(t + 1, REG_STRIPE_COLS, 32'(COUNT_WIDTH));
+        wait_until(frame_end_ns(t + 1) + CONFIG_WAIT * RING_PERIOD);
+      end
+      fork
+        write_enable(0);
+        begin
+          @(negedge ring_clk);
+          #(i * core_period_ns);
+          offer_rows();
+        end
+      join
+      wait_link_at(row_link_count);
+      wait_rows($sformatf("row %0d of tile %0d", i, t));
+      blocks[t] += COUNT_WIDTH;
+
+      // the quiet spell after the row's last beat already exceeds the
+      // status age, so the first read must hold the count
+      expect_register(t + 1, REG_BLOCK_COUNT, 32'(blocks[t]),
+                      tile_register(t, $sformatf("BLOCK_COUNT after row %0d", i)));
+      wait_gates(0);
+      expect_register(t + 1, REG_BLOCK_COUNT, 32'(blocks[t]),
+                      tile_register(t, $sformatf("BLOCK_COUNT with the clock gated after row %0d", i)));
+      if (error_count != errors) failed++;
+    end
+    $display("gated count: %0d of %0d tries failed", failed, tries);
+  endtask
+
+  // Header error in block 1 of a row of four: STATUS becomes 0x101. The
+  // row has no edge flags, so block 0 emits nothing and the substituted
+  // blocks emit 16 beats each, compared by TLAST alone.
+  localparam int CLEAR_WIDTH = 4;
+
+  task automatic header_error_row(int t);
+    int level;
+    int words;
+    queue_row(t, CLEAR_WIDTH, 1'b0, 1'b0, level, words);
+    row_words[t][words][HDR_RESERVED] = 1'b1;
+    expect_row(t, CLEAR_WIDTH, level, 1'b0, 1'b0);
+    for (int i = 0; i < expect_limit[t]; i++) begin
+      beat_check[t * PIX_DEPTH + i] = CHECK_LAST;
+    end
+    load_rows();
+    offer_rows();
+    wait_link_at(row_link_count);
+    wait_rows($sformatf("row with a header error for tile %0d", t));
+    wait_ring(STATUS_AGE);
+    expect_register(t + 1, REG_STATUS, 32'h0000_0101, tile_register(t, "STATUS after a header error"));
+  endtask
+
+  task automatic test_gated_clear();
+    int t;
+
+    // one clear while the tile is stopped and gated
+    t = 2;
+    write_enable(1 << t);
+    ring_write(t + 1, REG_STRIPE_COLS, 32'(CLEAR_WIDTH));
+    wait_until(frame_end_ns(t + 1) + CONFIG_WAIT * RING_PERIOD);
+    header_error_row(t);
+    write_enable(0);
+    wait_gates(0);
+    ring_write(t + 1, REG_STATUS, 32'h0000_0107);
+    wait_until(frame_end_ns(t + 1) + 2 * STATUS_AGE * RING_PERIOD);
+    expect_register(t + 1, REG_STATUS, 32'h0, tile_register(t, "STATUS after a clear while stopped"));
+    expect_register(0, REG_TILE_ENABLE, 32'h0, "TILE_ENABLE after the clear");
+    wait_gates(0);
+    expect_register(0, REG_TILE_STATE, 32'h0, "TILE_STATE after the clear");
+
+    // three writes while gated: the clear between the two widths must not
+    // be lost, and the last width must reach the core
+    t = 5;
+    write_enable(1 << t);
+    ring_write(t + 1, REG_STRIPE_COLS, 32'(CLEAR_WIDTH));
+    wait_until(frame_end_ns(t + 1) + CONFIG_WAIT * RING_PERIOD);
+    header_error_row(t);
+    write_enable(0);
+    wait_gates(0);
+    ring_write(t + 1, REG_STRIPE_COLS, 32'd5);
+    ring_write(t + 1, REG_STATUS, 32'h0000_0107);
+    ring_write(t + 1, REG_STRIPE_COLS, 32'd6);
+    wait_until(frame_end_ns(t + 1) + 2 * STATUS_AGE * RING_PERIOD);
+    expect_register(t + 1, REG_STATUS, 32'h0, tile_register(t, "STATUS after three writes while stopped"));
+    expect_register(t + 1, REG_STRIPE_COLS, 32'd6, tile_register(t, "STRIPE_COLS after three writes while stopped"));
+    wait_gates(0);
+    expect_register(0, REG_TILE_STATE, 32'h0, "TILE_STATE after three writes");
+    write_enable(1 << t);
+    run_rows('{t}, 6, 6, 1'b1, $sformatf("row of 6 blocks for tile %0d after the writes", t));
+    wait_ring(STATUS_AGE);
+    expect_register(t + 1, REG_STATUS, 32'h0, tile_register(t, "STATUS after the row at the last width"));
+  endtask
+
+  // Tile t is stopped with a row error and four blocks counted, tile u
+  // runs with the same status, and a core reset of 16 to 40 cycles
+  // follows, every third one overlapping a ring reset. Start and length
+  // move by one and by seven core cycles a try, so the releases of the 21
+  // tries spread over the status round and the gate closing after them
+  // meets it at different phases.
+  localparam int RESET_WIDTH = 4;
+  localparam int RESET_TRIES = 21;
+
+  task automatic test_gated_reset();
+    int tries;
+    int failed;
+    int errors;
+    bit width_set [TILES];
+
+    for (int t = 0; t < TILES; t++) width_set[t] = 1'b0;
+    tries  = tries_or(RESET_TRIES);
+    failed = 0;
+    for (int i = 0; i < tries; i++) begin
+      int      t;
+      int      u;
+      int      cycles;
+      bit      with_ring;
+      realtime later;
+
+      t         = i % TILES;
+      u         = (i + 3) % TILES;
+      cycles    = CORE_RESET_CYCLES + (7 * i) % 25;
+      with_ring = (i % 3 == 2);
+      errors    = error_count;
+
+      write_enable((1 << t) | (1 << u));
+      if (!width_set[t] || !width_set[u]) begin
+        ring_write(t + 1, REG_STRIPE_COLS, 32'(RESET_WIDTH));
+        ring_write(u + 1, REG_STRIPE_COLS, 32'(RESET_WIDTH));
+        wait_until(frame_end_ns(u + 1) + CONFIG_WAIT * RING_PERIOD);
+        width_set[t] = 1'b1;
+        width_set[u] = 1'b1;
+      end
+      run_rows('{t, u}, RESET_WIDTH, RESET_WIDTH + 1, 1'b0,
+               $sformatf("long rows of tiles %0d and %0d", t, u));
+      wait_ring(STATUS_AGE);
+      expect_register(t + 1, REG_STATUS, 32'h0000_0104, tile_register(t, "STATUS after a long row"));
+      expect_register(t + 1, REG_BLOCK_COUNT, 32'(RESET_WIDTH), tile_register(t, "BLOCK_COUNT after a long row"));
+      write_enable(1 << u);
+      wait_gates(1 << u);
+
+      @(posedge ring_clk);
+      #((real'(i) + 0.25) * core_period_ns);
+      $display("try %0d: core reset of %0d cycles%s at %0.3f ns, tile %0d stopped, tile %0d enabled",
+               i, cycles, with_ring ? " with a ring reset" : "", $realtime, t, u);
+      reset_overlap(cycles, real'(cycles) / 2.0, with_ring ? RING_RESET_CYCLES + 1 : 0);
+      later = (ring_release_ns > core_release_ns) ? ring_release_ns : core_release_ns;
+      wait_until(later + STATUS_AGE * RING_PERIOD);
+      expect_register(t + 1, REG_STATUS, 32'h0, tile_register(t, $sformatf("STATUS of the stopped tile after reset %0d", i)));
+      expect_register(t + 1, REG_BLOCK_COUNT, 32'h0, tile_register(t, $sformatf("BLOCK_COUNT of the stopped tile after reset %0d", i)));
+      expect_register(u + 1, REG_STATUS, 32'h0, tile_register(u, $sformatf("STATUS of the enabled tile after reset %0d", i)));
+      expect_register(u + 1, REG_BLOCK_COUNT, 32'h0, tile_register(u, $sformatf("BLOCK_COUNT of the enabled tile after reset %0d", i)));
+      if (with_ring) begin
+        for (int k = 0; k < TILES; k++) width_set[k] = 1'b0;
+        enable_mask = 0;
+      end
+      wait_gates(enable_mask);
+      if (error_count != errors) failed++;
+    end
+    $display("gated reset: %0d of %0d tries failed", failed, tries);
+  endtask
+
+  // ======================================================================
+  // Overlapping resets
+  // ======================================================================
+  // A ring reset alone, released on a ring edge, restarts the
+  // configuration rounds, and the try then waits a fixed number of ring
+  // cycles from it, so the rounds meet the later resets at the same phase
+  // in every try. In that time tile t is enabled and runs a row. Its next
+  // frame start then waits on the link through a core reset of 18 cycles
+  // and a ring reset asserted `lead` core cycles before the core reset
+  // ends and held for 9 ring cycles, both started `phase` ns after a ring
+  // edge.
+  localparam int OVERLAP_WIDTH       = 4;
+  localparam int OVERLAP_CORE_CYCLES = 18;
+  localparam int OVERLAP_RING_CYCLES = 9;
+  localparam int OVERLAP_SETTLE      = 100;
+  // The interface specification's figure for the link after both resets
+  localparam int READY_TIMEOUT       = 10;
+
+  real ready_worst = -1.0;
+
+  task automatic overlap_try(int t, real phase, real lead, bit check_ready, string what);
+    int      level;
+    int      words;
+    realtime settled;
+    realtime later;
+    real     ready_cycles;
+
+    wait_output_quiet();
+    for (int k = 0; k < TILES; k++) begin
+      absorb_beats[k] = 1'b0;
+    end
+    ring_reset_on_edges(RING_RESET_CYCLES);
+    settled = $realtime + OVERLAP_SETTLE * RING_PERIOD;
+    write_enable(1 << t);
+    ring_write(t + 1, REG_STRIPE_COLS, 32'(OVERLAP_WIDTH));
+    wait_until(frame_end_ns(t + 1) + CONFIG_WAIT * RING_PERIOD);
+    run_rows('{t}, OVERLAP_WIDTH, OVERLAP_WIDTH, 1'b1, $sformatf("row of tile %0d before %s", t, what));
+    if ($realtime > settled) begin
+      report_error($sformatf("%s: the row before the resets took past %0d ring cycles", what, OVERLAP_SETTLE));
+    end
+    wait_until(settled);
+
+    queue_row(t, OVERLAP_WIDTH, 1'b1, 1'b1, level, words);
+    load_rows();
+    absorbed[t]     = 0;
+    absorbed_row[t] = 0;
+    absorb_beats[t] = 1'b1;
+
+    @(posedge ring_clk);
+    #(phase);
+    fork
+      reset_overlap(OVERLAP_CORE_CYCLES, lead, OVERLAP_RING_CYCLES);
+      begin
+        repeat (RESET_GRACE) @(posedge core_clk);
+        early_ready   = 0;
+        ready_rise_ns = -1.0;
+        ready_watch   = 1'b1;
+        offer_rows();
+      end
+    join
+    enable_mask = 0;
+    later = (ring_release_ns > core_release_ns) ? ring_release_ns : core_release_ns;
+    while (ready_rise_ns < 0.0 && $realtime < later + READY_TIMEOUT * RING_PERIOD) begin
+      @(negedge core_clk);
+    end
+    ready_cycles = (ready_rise_ns - later) / RING_PERIOD;
+    if (ready_rise_ns < 0.0) begin
+      report_error($sformatf("%s: s_axis_tready still low %0d ring cycles after both resets", what, READY_TIMEOUT));
+    end else if (ready_cycles > ready_worst) begin
+      ready_worst = ready_cycles;
+    end
+    if (check_ready && early_ready != 0) begin
+      report_error($sformatf("%s: s_axis_tready high in %0d cycles from %0.3f ns, with a reset port low (core reset released at %0.3f ns, ring reset at %0.3f ns)",
+                             what, early_ready, early_ready_ns, core_release_ns, ring_release_ns));
+    end
+    wait_link_at(row_link_count);
+    ready_watch = 1'b0;
+    wait_ring(STATUS_AGE);
+    expect_register(0, REG_DISCARDED + 8'(t), 32'(row_link_beats[t]), $sformatf("DISCARDED_%0d after %s", t, what));
+    expect_register(0, REG_TILE_ENABLE, 32'h0, {"TILE_ENABLE after ", what});
+    wait_gates(0);
+    if (absorbed[t] != 0) begin
+      report_error($sformatf("%s: tile %0d emitted %0d pixel beats from the frame start held through the resets",
+                             what, t, absorbed[t]));
+    end
+    $display("%s: core reset at %0.3f ns, released at %0.3f ns, ring reset released at %0.3f ns, s_axis_tready rose %0.2f ring cycles later, %0d cycles high during a reset, %0d pixel beats",
+             what, core_release_ns - OVERLAP_CORE_CYCLES * core_period_ns, core_release_ns, ring_release_ns,
+             ready_cycles, early_ready, absorbed[t]);
+  endtask
+
+  // The configuration toggle changes level on every round of three ring
+  // cycles, so the resets meet the rounds in a pattern that repeats every
+  // 60 ns. A round loaded before the ring reset is taken only from a core
+  // reset that starts in a window of 2 ns of that pattern, so 60 tries
+  // step the start by 1 ns over all of it. The ring reset leads by 7 ns
+  // rather than 8, which with this bench's clock phases widens the window
+  // from 1 ns to 2 ns.
+  localparam int  ENABLE_TRIES = 60;
+  localparam real ENABLE_STEP  = 1.0;
+  localparam real ENABLE_LEAD  = 7.0;
+
+  task automatic test_overlap_enable();
+    int tries;
+    int failed;
+    int errors;
+    tries       = tries_or(ENABLE_TRIES);
+    failed      = 0;
+    ready_worst = -1.0;
+    for (int i = 0; i < tries; i++) begin
+      real phase;
+      phase  = 0.25 + ENABLE_STEP * real'(i);
+      errors = error_count;
+      overlap_try(i % TILES, phase, ENABLE_LEAD, 1'b0, $sformatf("overlapping resets %0d (phase %0.2f ns)", i, phase));
+      if (error_count != errors) failed++;
+    end
+    $display("overlap enable: %0d of %0d tries failed", failed, tries);
+    $display("overlap enable: s_axis_tready rose at most %0.1f ring cycles after the later reset ended", ready_worst);
+  endtask
+
+  // Two sweeps of the lead from 3 to 11 core cycles, the second half a
+  // cycle later, with starts 3.3 ns apart over the 60 ns pattern of the
+  // configuration rounds
+  localparam int READY_TRIES = 18;
+
+  task automatic test_overlap_ready();
+    int tries;
+    int failed;
+    int errors;
+    tries       = tries_or(READY_TRIES);
+    failed      = 0;
+    ready_worst = -1.0;
+    for (int i = 0; i < tries; i++) begin
+      real lead;
+      real phase;
+      lead   = 3.0 + real'(i % 9) + 0.5 * real'(i / 9);
+      phase  = 0.25 + 3.3 * real'(i);
+      errors = error_count;
+      overlap_try(i % TILES, phase, lead, 1'b1,
+                  $sformatf("overlapping resets %0d (ring reset %0.1f core cycles before the core reset ends)", i, lead));
+      if (error_count != errors) failed++;
+    end
+    $display("overlap ready: %0d of %0d tries failed", failed, tries);
+    $display("overlap ready: s_axis_tready rose at most %0.1f ring cycles after the later reset ended", ready_worst);
+  endtask
+
+  // ======================================================================
+  // Crossings run
+  // ======================================================================
+  // Each case runs in a process of its own, started by the main block,
+  // because Verilator builds a process as one C++ function with every
+  // task that it calls inlined, and compile time grows faster than the
+  // function. Cases follow each other from a reset of both domains.
+  // +part=NAME runs one alone, and +tries=N sets the tries of each.
+  localparam int PART_WIDTH  = 0;
+  localparam int PART_COUNT  = 1;
+  localparam int PART_CLEAR  = 2;
+  localparam int PART_RESET  = 3;
+  localparam int PART_ENABLE = 4;
+  localparam int PART_READY  = 5;
+  localparam int PARTS       = 6;
+  localparam string PART_NAMES [PARTS] = '{"gated_width", "gated_count", "gated_clear",
+                                           "gated_reset", "overlap_enable", "overlap_ready"};
+
+  int part      = -1;
+  bit part_done = 1'b0;
+
+  initial begin : width_process
+    wait (part == PART_WIDTH);
+    test_gated_width();
+    part_done = 1'b1;
+  end
+
+  initial begin : count_process
+    wait (part == PART_COUNT);
+    test_gated_count();
+    part_done = 1'b1;
+  end
+
+  initial begin : clear_process
+    wait (part == PART_CLEAR);
+    test_gated_clear();
+    part_done = 1'b1;
+  end
+
+  initial begin : reset_process
+    wait (part == PART_RESET);
+    test_gated_reset();
+    part_done = 1'b1;
+  end
+
+  initial begin : enable_process
+    wait (part == PART_ENABLE);
+    test_overlap_enable();
+    part_done = 1'b1;
+  end
+
+  initial begin : ready_process
+    wait (part == PART_READY);
+    test_overlap_ready();
+    part_done = 1'b1;
+  end
+
+  // Both domains reset as at power-up, with the bench's state cleared
+  task automatic restart_part();
+    wait_output_quiet();
+    for (int t = 0; t < TILES; t++) begin
+      tile_active[t]  = 1'b0;
+      absorb_beats[t] = 1'b0;
+      expect_limit[t] = 0;
+      hold_seen[t]    = 1'b0;
+    end
+    enable_mask  = 0;
+    ready_watch  = 1'b0;
+    stable_check = 1'b0;
+    clear_bookkeeping();
+    initial_reset();
+    clear_ring_queue();
+    stable_check = 1'b1;
+  endtask
+
+  task automatic test_crossings();
+    string chosen;
+    int    runs;
+    if (!$value$plusargs("part=%s", chosen)) chosen = "";
+    runs = 0;
+    for (int p = 0; p < PARTS; p++) begin
+      if (chosen != "" && chosen != PART_NAMES[p]) continue;
+      if (runs > 0) restart_part();
+      $display("part %s", PART_NAMES[p]);
+      part_done = 1'b0;
+      part      = p;
+      wait (part_done);
+      runs++;
+    end
+    if (runs == 0) begin
+      report_error($sformatf("unknown part %s", chosen));
+    end
+  endtask
+
+  // ======================================================================
   // Main
   // ======================================================================
   initial begin : main
@@ -2122,6 +3045,7 @@ module rfe_top_tb;
         "codes":    case_name = "flat frames";
         "phases":   case_name = "top_edges";
         "flags":    case_name = "flag frames";
+        "crossings": case_name = "flat rows";
         default:    case_name = "";
       endcase
     end
@@ -2132,6 +3056,8 @@ module rfe_top_tb;
       ready_hold[t]    = 1'b0;
       never_valid[t]   = 1'b0;
       tile_active[t]   = 1'b0;
+      absorb_beats[t]  = 1'b0;
+      row_size[t]      = 0;
     end
     clear_bookkeeping();
 
@@ -2141,6 +3067,8 @@ module rfe_top_tb;
       build_flat_case();
     end else if (test_name == "flags") begin
       build_flag_case();
+    end else if (case_name == "flat rows") begin
+      row_mode = 1'b1;
     end else begin
       load_case();
     end
@@ -2159,6 +3087,7 @@ module rfe_top_tb;
         "codes":    test_codes();
         "phases":   test_phases();
         "flags":    test_flags();
+        "crossings": test_crossings();
         default:    report_error($sformatf("unknown test %s", test_name));
       endcase
     end
