@@ -12,7 +12,9 @@ Bateleur-RFE integration notes
 ``rfe_top`` is delivered as one hard macro in ASAP7 with its eight
 ``rfe_tile`` instances and sixteen halo macros inside. Its ports are listed in
 the interface specification, section 2. Every port is timed to ``core_clk``
-except the ring ports, which are timed to ``ring_clk``.
+except the ring ports and the scan ports of the ``ring_clk`` chains, which are
+timed to ``ring_clk``. Those chains are the last of each tile and the top's
+last (``scan_in`` and ``scan_out`` bits ``9t + 8`` for tile ``t``, and bit 83).
 
 2. Clocks and resets
 ====================
@@ -23,7 +25,8 @@ relation. In scan shift both run at 100 MHz with ``scan_en`` and
 time. They are synchronized inside the block and must be held for at least
 16 ``core_clk`` and 8 ``ring_clk`` cycles. The block accepts nothing on
 ``s_axis`` until both resets have ended and the ring registers have reached
-the core, a few ``ring_clk`` cycles later.
+the core, at most 10 ``ring_clk`` cycles after the later of the two resets
+ends.
 
 ``scan_out`` is sampled only in scan shift, with ``scan_en`` at 1 and the
 clocks at 100 MHz. In functional mode it carries the last flop of each chain
@@ -42,9 +45,10 @@ The ring comes up with every tile disabled. A typical start of a frame is:
    before that.
 
 A tile is stopped by clearing its enable bit. It stops at the end of the block
-row it is receiving, and its clock is then gated once its buffers have
-drained. Beats sent to a stopped tile are accepted and counted in
-``DISCARDED_t``, so a stopped tile never stalls the link.
+row being forwarded to it, and its clock is then gated once its buffers have
+drained and its ring node has caught up. Beats sent to a stopped tile are
+accepted and counted in ``DISCARDED_t``, so a stopped tile never stalls the
+link.
 
 4. Stream format
 ================
@@ -52,10 +56,11 @@ drained. Beats sent to a stopped tile are accepted and counted in
 The DMA must send each tile's blocks contiguously, padded to 64 bits, with
 TLAST on the last beat of each stripe block row, and interleave the tiles one
 link beat at a time within each round of blocks (specification section 6.2).
-Null words are allowed only at the end of a TLAST beat and must be marked in
-``s_axis_tkeep`` by whole 64-bit words. A tile that is not ready stops the
-link for all tiles, so the ISP must keep every enabled output stream moving.
-At full rate blocks must average at most 640 bits on the link.
+Null words are allowed only at the end of a TLAST beat that holds at least one
+valid word, and must be marked in ``s_axis_tkeep`` by whole 64-bit words. A
+tile that is not ready stops the link for all tiles, so the ISP must keep
+every enabled output stream moving. At full rate blocks must average at most
+640 bits on the link.
 
 5. Physical views
 =================

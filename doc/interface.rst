@@ -10,8 +10,10 @@ Bateleur-RFE interface specification
 =============
 
 The tile's ports are listed below in the order in which they sit along the
-tile's east edge, from south to north. All ports except the ring ports are
-timed to ``core_clk``. Valid/ready links transfer a beat in a cycle in which
+tile's east edge, from south to north. The ring ports, ``ring_rst_n``,
+``ring_pending`` and the scan ports of the last chain, which holds the
+``ring_clk`` flip-flops, are timed to ``ring_clk``, and every other port to
+``core_clk``. Valid/ready links transfer a beat in a cycle in which
 both are high. A valid beat stays unchanged until it is taken.
 
 ====================  =====  ======  =====================================================
@@ -39,7 +41,10 @@ Port                  Dir    Width   Function
 ``pix_out_valid``     out    1       pixel beat valid
 ``pix_out_last``      out    1       last beat of a block row
 ``pix_out_ready``     in     1       pixel beat accepted
-``tile_idle``         out    1       no block held and no valid asserted
+``tile_idle``         out    1       no block held, no valid asserted, ring node caught up
+                                     (specification section 6.3)
+``ring_pending``      out    1       ring write or ring reset not yet taken by the core
+                                     (``ring_clk``, specification section 6.3)
 ``scan_en``           in     1       scan shift enable
 ``test_mode``         in     1       test mode
 ``scan_in``           in     9       scan chain inputs, ``TILE_SCAN_CHAINS``
@@ -109,8 +114,15 @@ Address    Name             Access  Contents
 0x01       ``STATUS``       RW1C    bit 0 header error, bit 1 length error, bit 2 row error;
                                     bits 15:8 ``ROWS_ABORTED`` (saturating at 255), cleared
                                     by a write with bit 8 set
-0x02       ``BLOCK_COUNT``  RO      blocks completed by the window network, wrapping
+0x02       ``BLOCK_COUNT``  RO      blocks completed by the window network, substituted
+                                    blocks and a block 0 without ``FIRST_COL`` included,
+                                    32 bits, wrapping
 =========  ===============  ======  =========================================================
+
+The ring reset clears the configuration registers, ``TILE_ENABLE`` and
+``STRIPE_COLS``. ``STATUS``, ``BLOCK_COUNT``, ``LINK_STATUS`` and
+``DISCARDED_t`` hold core state, so a core reset clears them and a ring reset
+alone leaves them.
 
 4. Transfers
 ============
@@ -129,17 +141,20 @@ counted from the mean clock arrival at the tile's registers.
 
 The figures that verification needs are listed below.
 
-===============================================  ===========================
+===============================================  ==============================================
 Figure                                           Value
-===============================================  ===========================
+===============================================  ==============================================
 Latency, last ``blk_in`` beat to first pixel     at most 24 cycles, no stalls
 Sustained rate                                   at most 20 cycles a block
 Configuration write to its use in the core       at most 8 ``ring_clk`` cycles
 Age of a status value read on the ring           at most 8 ``ring_clk`` cycles
-``tile_idle`` after the last transfer            at most 2 cycles
+``tile_idle`` after the last transfer            at most 7 ``ring_clk`` cycles (two status rounds)
 Core reset, minimum                              16 ``core_clk`` cycles
 Ring reset, minimum                              8 ``ring_clk`` cycles
-===============================================  ===========================
+``s_axis_tready`` after the later reset ends     at most 10 ``ring_clk`` cycles
+Ring frame after the top's ``ring_rst_n`` rises  taken if its first byte arrives on the fourth
+                                                 ``ring_clk`` edge or later, dropped if earlier
+===============================================  ==============================================
 
 4.2 Requests that meet
 ----------------------
@@ -169,6 +184,9 @@ Core reset during a ring frame                     the ring frame completes; a w
                                                    reset, a read returns the ring-domain copy
 Ring reset during a ring frame                     the frame is dropped, and frames restart after an idle cycle
 Core reset and ring reset together                 every tile is left in Stopped with ``TILE_ENABLE`` 0
+Ring write to a tile whose clock gate is closed    the gate opens until the write has reached the core and the
+                                                   ring holds the tile's status, so the figures of section 4.1
+                                                   hold (specification section 6.3)
 Length error found after ``blk_in_last``           only blocks with the failing row tag are replaced; the next row
                                                    is kept (specification section 5)
 =================================================  ===============================================================

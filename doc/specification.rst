@@ -124,7 +124,10 @@ codeword is ``q`` one bits, a zero bit, and the ``k`` low bits of ``u``, least
 significant first, ``q + 1 + k`` bits in all (at most 21). For ``q >= 14`` it
 is the escape: fourteen one bits followed by the 10 bits of ``u``, least
 significant first, 24 bits. A decoder therefore reads a prefix of up to 14
-ones, and 14 ones always mean an escape.
+ones, and 14 ones always mean an escape. At ``k = 7`` a prefix of 8 to 13
+ones decodes to ``u`` above 1023, which no encoder makes. Such a codeword is
+not an error. The samples of its block are free, and other blocks are not
+affected.
 
 2.4 Rice parameter context
 --------------------------
@@ -393,9 +396,10 @@ zero samples. A block row always delivers exactly ``W`` blocks to the store,
 the halo links and the output, so an aborted row still ends with
 ``pix_out_last`` and the halo column counters stay aligned. Only blocks with
 the failing row tag are replaced, so a length error found after the next row
-has started leaves that row intact. The block in which a length error is found
-is emitted as decoded. Beats past the ``W``-th block of a row are discarded
-up to ``blk_in_last``.
+has started leaves that row intact. The block in which a length error is
+found is emitted as decoded. A block with a header error is itself
+substituted. Beats past the ``W``-th block of a row are discarded up to
+``blk_in_last``.
 
 The following rules complete the error handling.
 
@@ -406,7 +410,8 @@ The following rules complete the error handling.
 * A long row counts in ``ROWS_ABORTED`` although nothing is substituted.
 * A substituted block takes ``FIRST_ROW`` from the valid header of block 0 of
   its row (0 if that block is substituted too), and ``FIRST_COL`` or
-  ``LAST_COL`` from the last valid header seen at block 0 or block ``W - 1``.
+  ``LAST_COL`` from the last valid header seen at block 0 or block ``W - 1``
+  (for the failing row's own block ``W - 1`` this depends on timing).
   An aborted row's output therefore has the shape of a good row's.
 * A wrong length that changes the block's beat count misaligns the parser, so
   the following headers usually fail too. Which sticky bits are set then
@@ -439,21 +444,22 @@ Reset synchronizers      ``rfe_reset_sync``           asynchronous assertion, sy
 6.2 Input link
 --------------
 
-The DMA sends in rounds: block ``j`` of every stripe before block ``j + 1`` of
-any. Within a round the tiles take turns, one link beat each, so a tile
+The DMA sends in rounds: block ``j`` of every stripe before block ``j + 1``
+of any. Within a round the tiles take turns, one link beat each, so a tile
 receives about one beat in eight cycles and drains it in four. Each link beat
-carries ``s_axis_tdest``, the tile number. A beat waits on the link until its
-tile's buffer accepts it. A beat whose tile's buffer is still draining moves
-to a parking entry that the tiles share, and the link then goes on while the
-next beats' buffers are empty. A tile that stops accepting therefore stops the
-link for all eight within two beats. At full rate the eight tiles take eight blocks per 20 cycles,
-which the link carries while blocks average at most 640 bits after padding.
+carries ``s_axis_tdest``, the tile number. A beat waits in the splitter's
+two-entry input slice until its tile's buffer accepts it. A beat whose tile's
+buffer is still draining moves to a parking entry that the tiles share, and
+the link then goes on while the next beats' buffers are empty. A tile that
+stops accepting therefore stops the link for all eight within two beats. At
+full rate the eight tiles take eight blocks per 20 cycles, which the link
+carries while blocks average at most 640 bits after padding.
 
-``s_axis_tkeep`` marks valid bytes. Only the last beat of a block row (TLAST)
-may have null bytes, and then only whole trailing 64-bit words. The splitter
-sends only the valid words to the tile and sets ``blk_in_last`` on the last
-valid word. A partial word, or null words on a beat without TLAST, sets
-``KEEP_ERROR`` and the beat is sent as if every word were valid.
+``s_axis_tkeep`` marks valid bytes. Null bytes are allowed only as whole
+trailing 64-bit words of a TLAST beat that holds at least one valid word. The
+splitter sends only the valid words to the tile and sets ``blk_in_last`` on
+the last valid word. A partial word, or null words anywhere else, set
+``KEEP_ERROR``, and the beat is sent as if every word were valid.
 
 6.3 Tile enable and disable
 ---------------------------
@@ -465,31 +471,51 @@ each tile.
 State          Behaviour
 =============  ====================================================================
 Run            forwards the tile's beats
-Stopping       disable requested, forwards up to the end of the current block row
+Stopping       disable requested, forwards up to the end of the current block row,
+               and an enable returns to Run
 Stopped        accepts and discards the tile's beats, counting them
 Starting       enable requested, discards until a frame start
 =============  ====================================================================
 
-A disable that arrives while the splitter is between block rows of the tile
-(its last forwarded beat carried TLAST, or none was forwarded) goes from Run
-straight to Stopped. A tile that receives no further beats, as the idle
-tiles in 4K video, therefore never waits in Stopping. A frame start is the
-first beat of a block row whose first word is a header with ``FIRST_ROW``
-set. An enable therefore takes effect only at a frame
-start, so a tile never starts on mid-block data or on halo words left from
-before a stop.
+A beat is forwarded when it leaves the input slice for its tile's buffer or
+the parking entry. Beats still in the input slice when the tile goes to
+Stopped are discarded and counted. A disable that arrives while the splitter
+is between block rows of the tile (its last forwarded beat carried TLAST, or
+none was forwarded) goes from Run straight to Stopped. A tile that receives
+no further beats, as the idle tiles in 4K video, therefore never waits in
+Stopping.
+
+A frame start is the first beat of a block row whose first word has ``SYNC``
+0xB7 and ``FIRST_ROW`` set. The tile checks the rest of that header. An
+enable takes effect only at a frame start, so a tile never starts on
+mid-block data or on halo words left from before a stop.
 
 The tile's clock gate closes only when the splitter is in Stopped, the tile's
 splitter buffer, block link slice, halo controller and output stream are
-empty, and the tile reports ``tile_idle``. It opens when the state leaves
-Stopped, and at the first clock edge of a core reset. Every valid and ready
-signal on the tile side is masked with the registered gate state, so no
-transfer completes with a stopped tile. The splitter buffer, block link
-slice, halo controller and output stream of a tile are clocked by its gate;
-the parking entry, on ``core_clk``, counts as the buffer of the tile whose
-beat it holds. The slice adds one cycle
+empty, the tile reports ``tile_idle``, and the tile's synchronized
+``ring_pending`` is low. It opens when the state leaves Stopped, while the
+synchronized ``ring_pending`` is high, and at the first clock edge of a core
+reset. Every valid and ready signal on the tile side is masked with the
+registered gate state, so no transfer completes with a stopped tile. The
+splitter buffer, block link slice, halo controller and output stream of a
+tile are clocked by its gate, and the parking entry, on ``core_clk``, counts
+as the buffer of the tile whose beat it holds. The slice adds one cycle
 between the splitter's buffer and the tile's ``blk_in`` port, and keeps
 ``blk_in_ready`` off the wire down the spine.
+
+Two tile outputs keep the gate open for the ring node's crossings (section
+7.4). ``tile_idle`` is high when the tile holds no block and asserts no
+valid, the core copy of its ring registers is valid, and the status held on
+the ring was loaded after the tile's status last changed. The last condition
+is met two status rounds after the latest of the tile becoming idle, a write
+event reaching the core and the end of a core reset. ``ring_pending`` is a
+``ring_clk`` register of the tile's ring node. It is high while a write on
+the ring or a ring reset has not yet reached the core, and while a write
+event has not yet been taken by the core. The top synchronizes it to
+``core_clk`` with two stages. The gate therefore stays open after a stop, a
+status clear or a core reset until the ring holds the final status, and
+configuration written on the ring, status clears and status reads of a
+stopped tile follow the figures of section 7.4.
 
 6.4 Halo controller and memory
 ------------------------------
@@ -543,7 +569,8 @@ Byte    Contents
 2 to 5  data, least significant byte first
 ======  ===============================================================
 
-Each node forwards a frame with its hop count decreased by one. A node that
+Each node forwards a frame with its hop count decreased by one, modulo 16,
+and bits 5:4 of byte 0 unchanged. A node that
 receives a write or read with hop 0 performs it and changes the operation to
 done. A read replaces the data bytes with the register's value. The top's
 node is hop 0, and tile ``t`` is hop ``t + 1``. A frame that no node takes
@@ -571,22 +598,32 @@ Configuration written on the ring reaches the core through a toggle
 synchronizer and a held bus, at most 8 ``ring_clk`` cycles after the last
 byte of its frame. Software must wait that long before it sends data that
 depends on the new value. Status reaches the ring the same way, as a copy
-that the core refreshes continuously. A read returns a value at most 8
-``ring_clk`` cycles old. A ``TILE_ENABLE`` write reaches the splitter some
-core cycles after the ring frame, so whether a disable meets the row that is
-being forwarded or the gap after it is decided by the cycle in which the
-synchronized enable arrives, with the outcomes of section 6.3. A ``STATUS``
-clear meeting a new error of the same kind leaves the bit set, and a
-``DISCARDED_t`` clear meeting a discarded beat leaves the counter at 1.
+that the core refreshes continuously while its clock runs. A stopped tile's
+gate closes only once the ring holds the tile's final status (section 6.3),
+so a read returns a value at most 8 ``ring_clk`` cycles old. During a core
+reset the ring keeps the status from before the reset. A
+``TILE_ENABLE`` write reaches the splitter some core cycles after the ring
+frame, so whether a disable meets the row that is being forwarded or the gap
+after it is decided by the cycle in which the synchronized enable arrives,
+with the outcomes of section 6.3. A ``STATUS`` clear meeting a new error of
+the same kind leaves the bit set, and a ``DISCARDED_t`` clear meeting a
+discarded beat leaves the counter at 1.
 
-After a core reset the core copy of the ring registers is invalid until the
-first refresh that the ring domain starts after it has seen the core leave
-reset. The core only acknowledges the refresh that was pending during the
-reset, because that one may carry a value loaded before a ring reset that was
-asserted during the core reset. A ring reset asserted before the core reset
-ends therefore leaves every tile in Stopped. The splitter holds ``s_axis_tready`` low
-until the copy is valid, so a frame start sent right after the reset is not
-discarded by a stale ``TILE_ENABLE`` of 0.
+After a core reset the core stays down until the ring domain has seen it
+down. This is a level handshake between the core's ``core_up`` register and
+the ring's ``core_down_seen`` register, each passed to the other domain
+through a two-stage synchronizer, so a core reset of any length is seen.
+While the ring domain sees the core down, or is itself in reset, it starts no
+configuration round and holds the toggle at 0. The core copy of the ring
+registers becomes valid on the first capture after this handshake, which is
+of a round that the ring domain started after it had seen the core leave
+reset. No round is loaded at the ``ring_clk`` edge at which a ring reset
+takes effect, because the load is gated by the asynchronously asserted ring
+reset. A ring reset asserted before the core reset ends therefore leaves
+every tile in Stopped with ``TILE_ENABLE`` 0. The splitter holds
+``s_axis_tready`` low until both resets have ended and the copy is valid, so
+a frame start sent right after a core reset alone is not discarded by the
+reset value of the core copy of ``TILE_ENABLE``.
 
 8. Clocks, resets and modes
 ===========================
@@ -621,19 +658,22 @@ synchronizers pass the reset ports through.
 Reset           Minimum length      Effect of this reset alone
 ==============  ==================  ===========================================================
 core_rst_n      16 core_clk cycles  clears every core flip-flop: blocks in flight are lost, link
-                                    and tile ports are not ready, outputs are not valid. Ring
-                                    registers keep their values. Stopped tiles are clocked
-                                    through the reset and return to Stopped with a cleared state
-ring_rst_n      8 ring_clk cycles   clears the ring nodes and the registers: ``TILE_ENABLE``
-                                    becomes 0, so every tile stops at its block-row end, and
-                                    ``STRIPE_COLS`` returns to 256 at the next row start
+                                    and tile ports are not ready, outputs are not valid, and the
+                                    status registers are cleared. The configuration registers
+                                    keep their values. Stopped tiles are clocked through the
+                                    reset and return to Stopped with a cleared state
+ring_rst_n      8 ring_clk cycles   clears the ring nodes and the configuration registers, and
+                                    leaves the status registers: ``TILE_ENABLE`` becomes 0, so
+                                    every tile stops at its block-row end, and ``STRIPE_COLS``
+                                    returns to 256 at the next row start
 ==============  ==================  ===========================================================
 
 The core length covers the synchronizer (2), the tile's reset register (1),
 the clock gate's enable register (1) and latch (1), and the longest internal
 handshake, with margin.
 No port accepts a transfer while the logic behind it is in reset. The ring
-drops frames that arrive during a ring reset.
+drops frames that arrive during a ring reset or right after it (interface
+specification, section 4.1).
 
 8.3 Scan
 --------
@@ -669,7 +709,8 @@ The budgets are listed below.
 ====================  ===============================================================
 Item                  Budget
 ====================  ===============================================================
-Static IR drop        2.4% at peak load: 0.4% in the tile, 2.0% above it
+Static IR drop        2.4% at peak load: 0.4% in the tile, 2.0% above it, with the
+                      halo macros at their estimated power (below)
 Skew                  80 ps within a tile, 100 ps across levels
 SLVT share            at most 32% of cells
 Standby               an enabled idle tile draws at most 12% of its full-load cell power
@@ -680,6 +721,17 @@ Tile ports            inputs 400 ps, outputs 450 ps, ring ports 4 ns
 Top ports             stream input 500 ps, outputs 550 ps
 Cells                 tile about 27,000, top about 13,000 of its own
 ====================  ===============================================================
+
+The halo macros enter the top's figures through models, and figures that rest
+on them are estimates. The kit's Liberty of ``fakeram_256x128`` and
+``fakeram7_256x32`` holds one operating condition, typical at 0.7 V and 25 C.
+The flow, sign-off and the flat timing script read it at the SS and FF
+corners alike, with the macros' cell delays derated by 10% each way, so the
+top's setup and hold are estimates on the paths to and from the macros. The
+top's static IR drop, and with it the sum of both levels, takes each halo
+macro at the estimated 2.0 mW (``fakeram_256x128``) or 0.8 mW
+(``fakeram7_256x32``). The standby and 4K video budgets count standard-cell
+power only, without the macros.
 
 11. RTL freeze
 ==============

@@ -32,14 +32,16 @@ the hold buffer stage (`flow/eco_hold.tcl`): 415 buffers at 299
 endpoints, each on free sites of its own, with paths from a tile's
 output pin held to 16 ps, and the whole top routed again after them
 (run H6), then the swap ECO once more (run E17). Sign-off reads setup
-+12.9 ps at SS and hold +2.4 ps at FF.
++12.9 ps at SS and hold +2.4 ps at FF, estimates on the paths to and from
+the halo macros (note under the targets).
 
 The project's own checks pass too, with no pending item: flat timing of
 both netlists with each level's SPEF meets hold (+2.4 ps at FF, +5.6 ps
 across a tile's edge, where run E13 read -2.2 ps) and setup (+1.0 ps at
 SS between registers, the top's port paths +11.1 ps against the top's
-own reference register), and the skew script finds the top's registers
-within 76.3 ps at SS (bound 100 ps) (record `top_route_tenth.rst`).
+own reference register), estimates on the macros' paths as well, and the
+skew script finds the top's registers within 76.3 ps at SS (bound
+100 ps) (record `top_route_tenth.rst`).
 
 The top's figures below come from runs P25 to S15 and the project's
 scripts on them, all made on commit `731833f` from an empty build
@@ -68,15 +70,15 @@ come from earlier commits. runs/ records each run.
 | Skew within a tile | at most 80 ps | 47.5 ps at SS, 43.7 ps at FF (core_clk; 162.2 ps in B12) | B13, B14, `make tile-skew` |
 | Port registers' skew, tile | signoff's bound (50 ps) | 28.4 ps | B13, B14 |
 | Top routed | routed, GDS | **1 router violation** (M2 spacing, a gate copy's clock net to VSS, as in R13, R16 and H4), no global-route overflow, GDS written by `make top-final`; the sign-off's routing check reads 0 violations and its DRC passes on the 355 of 1,775 windows that it samples | R18, H6, E17, S15 |
-| Top timing, sign-off, func | setup and hold met | setup +12.9 ps (SS, the input port path `s_axis_tdata[235]` into the splitter), hold +2.4 ps (FF, a scan input: tile 3's `slice_data[8]` into `slice_data[17]`'s SI; +1.9 ps in S14, -5.8 ps in S12) | S15 |
-| Top timing, sign-off, shift | setup and hold met | setup met (+818 ps at SS); hold +2.4 ps at FF (+1.9 ps in S14) | S15 |
+| Top timing, sign-off, func (estimate) | setup and hold met | setup +12.9 ps (SS, the input port path `s_axis_tdata[235]` into the splitter), hold +2.4 ps (FF, a scan input: tile 3's `slice_data[8]` into `slice_data[17]`'s SI; +1.9 ps in S14, -5.8 ps in S12) | S15 |
+| Top timing, sign-off, shift (estimate) | setup and hold met | setup met (+818 ps at SS); hold +2.4 ps at FF (+1.9 ps in S14) | S15 |
 | Top clock slew at TT | at most 60 ps | 47.7 ps, at one of tile 3's output stream registers (48.1 ps in S14) | S15 |
 | Port registers' skew, top | signoff's bound (50 ps) | 37.4 ps at SS, `u_splitter.head[90]` | S15 |
 | Top slew | at most 320 ps | no pin over (electrical passes; 281 ps at SS at worst) | S15 |
-| Top LVS, DRC, equivalence, IR drop | clean, IR drop at most 2.0% | LVS, DRC (355 of 1,775 sampled windows) and equivalence pass; IR drop 1.835% (VSS), 1.799% (VDD), with the tiles' power | S15 |
+| Top LVS, DRC, equivalence, IR drop (IR drop an estimate) | clean, IR drop at most 2.0% | LVS, DRC (355 of 1,775 sampled windows) and equivalence pass; IR drop 1.835% (VSS), 1.799% (VDD), with the tiles' power | S15 |
 | Skew, top registers | at most 100 ps | 76.3 ps (core_clk), 44.9 ps (ring_clk) at SS; 65.0 and 10.4 ps at FF (133.4 and 128.9 ps at SS in S9) | E17, `make top-skew` |
 | Skew across levels | at most 100 ps | 92.8 ps (core_clk, SS), 75.8 ps (FF); ring_clk 48.9 ps (SS), 17.6 ps (FF) | E17, B14, `make top-skew` |
-| Flat timing, both netlists and SPEFs | setup and hold met | setup +1.0 ps (SS, between registers; the top's port paths +11.1 ps against the top's own reference, -2.2 ps as the flat session sets it), hold +2.4 ps (FF; +5.6 ps across a tile's edge, -2.2 ps in E13, -13.3 ps in E10) | E17, B14, `make flat-timing` |
+| Flat timing, both netlists and SPEFs (estimate) | setup and hold met | setup +1.0 ps (SS, between registers; the top's port paths +11.1 ps against the top's own reference, -2.2 ps as the flat session sets it), hold +2.4 ps (FF; +5.6 ps across a tile's edge, -2.2 ps in E13, -13.3 ps in E10) | E17, B14, `make flat-timing` |
 | Tile cells | about 27,000 (ceiling 54,000) | **49,665** | B10 synthesis |
 | Top's own cells | about 13,000 (ceiling 39,000 in the sign-off's count) | 36,872, buffers and ties aside (39,559 in S7) | S15 |
 | SLVT share | at most 32% | 8.89% of 515,186 cells (top 9.76%, tile 8.76%) | E17, B14, `make slvt-share` |
@@ -84,9 +86,24 @@ come from earlier commits. runs/ records each run.
 | Coverage | 90% of lines and branches | tile 96.78% / 96.04%, top 96.97% / 96.53% | B14, S15 |
 | Mutants, tile | 26 of 30, 14 of 20 | 26 of 30, 16 of 20; the 8 survivors analysed, none reachable by a port test | B13, B14, V10 |
 | Mutants, top | 26 of 30, 14 of 20 | 29 of 30, 17 of 20; the same 4 survivors as S7, analysed, none reachable by a port test | S15, V12 |
-| Full load, top and 8 tiles at TT | | 215.6 mW (top's own cells 46.1 mW, one tile 21.19 mW) | E17, B14, `make power-top` |
+| Full load, top and 8 tiles at TT, standard cells without the halo macros | | 215.6 mW (top's own cells 46.1 mW, one tile 21.19 mW) | E17, B14, `make power-top` |
 | 4K video on two tiles | at most 18% of full-load cell power | 13.85% (29.87 of 215.62 mW) | E17, B14, `make power-top` |
-| IR sum of both levels | at most 2.4% at peak load | 2.176% (tile 0.341% + top 1.835%, VSS) | B14, S15, `make ir-sum` |
+| IR sum of both levels (estimate) | at most 2.4% at peak load | 2.176% (tile 0.341% + top 1.835%, VSS) | B14, S15, `make ir-sum` |
+
+Rows marked (estimate) rest on models of the halo macros. The kit's
+Liberty of `fakeram_256x128` and `fakeram7_256x32` is their only timing
+view and holds one operating condition, typical at 0.7 V and 25 C. The
+flow's stages, sign-off and `make flat-timing` read that table at the SS
+and FF corners alike, with the macros' cell delays derated by 1.10 late
+and 0.90 early (`constraints/rfe_top.sdc`). The top's setup and hold
+figures, in both modes and flat, are therefore estimates on the paths to
+and from the macros. The top's static IR drop, and with it the IR sum,
+takes each halo macro at the specification's estimated power, 2.0 mW for
+a `fakeram_256x128` and 0.8 mW for a `fakeram7_256x32`, which sign-off
+adds to each instance (`[power.macro_mw]` in
+`signoff/rfe_top.limits.toml`). The full-load and 4K video figures are
+standard-cell power at TT and leave the macros out (record `power.rst`,
+section 2), so they rest on neither.
 
 ## Closed
 
@@ -146,7 +163,7 @@ come from earlier commits. runs/ records each run.
   standby 3.51% of full load (run B13), 4K video on two tiles 13.85% of
   full load (runs E9, E10, E13 and E17). The IR sum of both levels is
   2.176% against 2.4% (`make ir-sum` on runs B13 and S14, and on B14 and
-  S15).
+  S15), an estimate (note under the targets).
 - RTL freeze at `34825f1`, declared here and in the specification,
   section 11. Coverage runs in CI. The later RTL changes each stand in a
   run record with the report line that asked for them; the last is the
@@ -176,13 +193,15 @@ come from earlier commits. runs/ records each run.
   other cell and inside its register's fence, then routes the whole top
   again, and the swap ECO runs once more (runs H6 and E17, record
   `top_route_tenth.rst`). Sign-off reads hold +2.4 ps and setup
-  +12.9 ps (S15). Routing only the changed nets again stopped twice with
-  DRT-1231 on a pin that the ECO had not touched (runs H2 and H3).
+  +12.9 ps (S15), estimates on the macros' paths. Routing only the
+  changed nets again stopped twice with DRT-1231 on a pin that the ECO
+  had not touched (runs H2 and H3).
 - Flat timing of both netlists with each level's SPEF (`make
   flat-timing` on runs B14 and E17) meets hold (+2.4 ps at FF) and setup
-  (+1.0 ps at SS). It had missed hold by 2.2 ps at FF on five tile
-  output paths into the registers beside them (runs B13 and E13), which
-  the top's timing read up to about 8 ps higher: the tile's Liberty view
+  (+1.0 ps at SS), estimates on the macros' paths. It had missed hold by
+  2.2 ps at FF on five tile output paths into the registers beside them
+  (runs B13 and E13), which the top's timing read up to about 8 ps
+  higher: the tile's Liberty view
   has one table an output arc, the late path's delay without derate, as
   OpenSTA's `write_timing_model` builds it, and the top reads it for
   early paths too (record `top_route_tenth.rst`, section 2). The hold
