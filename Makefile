@@ -200,14 +200,9 @@ ci:
 # ----------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------
-HANDOFF := $(BUILD)/handoff
-
-handoff: tile-final tile-final-views top-final
-	@mkdir -p $(HANDOFF)/rfe_tile $(HANDOFF)/rfe_top
-	cp $(T)/9_final.gds $(T)/9_final.v $(T)/9_final.spef $(T)/9_final.lef $(HANDOFF)/rfe_tile/
-	cp $(T)/9_final_SS.lib $(T)/9_final_TT.lib $(T)/9_final_FF.lib constraints/rfe_tile.sdc $(HANDOFF)/rfe_tile/
-	cp $(P)/9_final.gds $(P)/9_final.v $(P)/9_final.spef constraints/rfe_top.sdc $(HANDOFF)/rfe_top/
-	@ls -l $(HANDOFF)/rfe_tile $(HANDOFF)/rfe_top
+# The top's abstract and timing views, each level's stand-alone SDCs with
+# their checks, and the copy of both levels' views into build/handoff
+include flow/handoff.mk
 
 # Every level from its sources to GDS, both sign-off runs and the
 # project's own scripts. It takes hours and runs outside CI.

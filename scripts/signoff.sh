@@ -66,6 +66,11 @@ step flat_timing  make flat-timing
 step power        make power-tile power-top
 step ir_sum       make ir-sum
 
+# ----------------------------------------------------------------------
+# Hand-off views and their checks
+# ----------------------------------------------------------------------
+step handoff      make handoff
+
 if [ $failed -gt 0 ]; then
   echo "failed steps: ${failures[*]}"
 fi

@@ -48,8 +48,8 @@ reason = "toggle handshakes of the ring node between ring_clk and core_clk"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["*core_up", "*core_down_seen", "*ring_pending"]
-reason = "level handshake of the core's presence after a core reset, and the ring node's outstanding crossings that hold the tile's clock gate open"
+from   = ["*core_up", "*core_down_seen"]
+reason = "level handshake of the core's presence after a core reset"
 
 [[crossing]]
 scheme = "qualified"
