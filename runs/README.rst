@@ -167,6 +167,10 @@ E16  top    ECO                14.8      0.0        -5.0       n/a       n/a    
 H6   top    hold buffers       14.8      0.0        2.3        n/a       1        n/a         `top_route_tenth.rst`_
 E17  top    ECO                15.0      0.0        2.3        n/a       n/a      n/a         `top_route_tenth.rst`_
 S15  top    sign-off           12.9      n/a        2.4        0         0        9663.9      `top_route_tenth.rst`_
+B15  tile   sign-off           17.6      0.0        2.5        0         0        7883.8      `top_route_eleventh.rst`_
+P26  top    placement          10.4      0.0        10.7       not run   not      7846.4      `top_route_eleventh.rst`_
+C33  top    clock tree         7.3       0.0        -3.4       not run   not      n/a         `top_route_eleventh.rst`_
+R19  top    detailed route *   -36.2     n/a        -6.3       0         8740     n/a         `top_route_eleventh.rst`_
 ===  =====  =================  ========  =========  =========  ========  =======  ==========  ============================
 
 Run R12 (marked \*) was ended by a machine stop in its detailed route,
@@ -202,6 +206,11 @@ empty build folder on commit ``731833f``: B14, P25, C32, R18 and E16
 print the figures of runs B13, P24, C31, R16 and E15, and H6 makes
 H5's buffers. Run H6's slack is as run E17 read it on H6's own
 extraction before swapping.
+Runs B15 to R19 are made from an empty build folder on the ring node
+change of commit ``e3c4588``. Run R19 (marked \*) stopped with DRT-0206
+after the detailed router's first pass; its slack is after the stage's
+hold rounds at global route, and its DRC column is the router's count
+after that pass.
 
 2. Cell counts
 ==============
@@ -277,6 +286,7 @@ the top, which have an asynchronous reset and no scan twin.
 .. _top_route_eighth.rst: top_route_eighth.rst
 .. _top_route_ninth.rst: top_route_ninth.rst
 .. _top_route_tenth.rst: top_route_tenth.rst
+.. _top_route_eleventh.rst: top_route_eleventh.rst
 
 4. Early sign-off
 =================

@@ -1,21 +1,21 @@
 name,figure,value
 rfe_tile,bench_block_cycles,17.45
-rfe_tile,bench_idle_end_ns,2653
-rfe_tile,bench_idle_start_ns,554
+rfe_tile,bench_idle_end_ns,2659
+rfe_tile,bench_idle_start_ns,560
 rfe_tile,bench_latency_cycles,22
-rfe_tile,cell_area_um2,7863.64
-rfe_tile,core_area_um2,12757.2
-rfe_tile,die_area_um2,13279.5
-rfe_tile,excepted_endpoints,284
+rfe_tile,cell_area_um2,7883.8
+rfe_tile,core_area_um2,12860.9
+rfe_tile,die_area_um2,13385.2
+rfe_tile,excepted_endpoints,292
 rfe_tile,exceptions,8
-rfe_tile,hold_slack_ns,0.001933
+rfe_tile,hold_slack_ns,0.002459
 rfe_tile,max_delays_ns,1
 rfe_tile,period_ns,1
-rfe_tile,power_mw,19.1808
-rfe_tile,setup_slack_ns,0.016883
-rfe_tile,synth_cells,49665
-rfe_tile,timed_endpoints,36068
-rfe_tile,wire_length_um,254820
+rfe_tile,power_mw,19.1787
+rfe_tile,setup_slack_ns,0.017601
+rfe_tile,synth_cells,50176
+rfe_tile,timed_endpoints,36110
+rfe_tile,wire_length_um,258631
 rfe_top,bench_block_cycles,19.42
 rfe_top,bench_video_cycles,467
 rfe_top,bench_video_end_ns,2380.2

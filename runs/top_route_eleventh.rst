@@ -1,0 +1,182 @@
+.. ======================================================================
+.. top_route_eleventh.rst  Runs B15 to S16, ring crossings of a gated tile
+.. ======================================================================
+
+#####################################################
+Runs B15 to S16: ring crossings of a gated tile
+#####################################################
+
+1. Input
+========
+
+Four cases on the top's ring showed a stopped tile's ring node holding
+stale state, and two showed the core copy of the ring registers taking a
+value from before a ring reset when both resets overlap.
+
+=====  ===============================================  ==================================================
+Case   Stimulus                                         Result before the change
+=====  ===============================================  ==================================================
+1a     ``STRIPE_COLS`` written to a stopped, gated      the row runs at the old width (92 beats for 112,
+       tile, the enable 9 ring cycles later, a frame    or 148 with substituted blocks), ``STATUS`` 0x104
+       start 22 to 46 core cycles after the enable
+1b     a tile stopped during a row of 6 to 8 blocks     ``BLOCK_COUNT`` one short after the stop, until the
+                                                        next enable (about one stop in seven)
+1c     ``STATUS`` 0x101 cleared by a write of 0x107     reads 0x101 until the tile is enabled again
+       while the tile is stopped
+1d     a core reset of 16 to 40 cycles with a tile      the stopped tile keeps its ``STATUS`` and
+       stopped                                          ``BLOCK_COUNT`` (about one reset in seven)
+2a     a ring reset asserted 7 to 8 ns before an        the copy takes the enable from before the ring
+       18-cycle core reset ends                         reset, and the tile emits a whole row (about one
+                                                        try in sixty)
+2b     the ring reset 3 to 11 core cycles before the    ``s_axis_tready`` rises while ``ring_rst_n`` is
+       core reset ends                                  still low, and the waiting beats are discarded
+=====  ===============================================  ==================================================
+
+2. Cause and change
+===================
+
+The core half of a tile's ring node runs on the tile's gated clock. Once
+the gate closed, neither a configuration round nor a status round nor a
+write event could finish, whatever was in flight (cases 1a to 1d). The
+tile now has an output ``ring_pending``, a ``ring_clk`` register of its
+node that is high from a write on the ring or a ring reset until two
+configuration loads have followed it, and while a write event is
+unacknowledged. ``rfe_top`` passes it through two ``core_clk`` stages
+into the gate's enable. ``tile_idle`` also waits until the core copy is
+valid and two status rounds have passed since the status could last
+change (the tile going idle, a write event, a core reset), so the gate
+stays open until the ring holds the final status.
+
+The core copy used to become valid on the second capture after a core
+reset. A core reset shorter than the acknowledge synchronizer left the
+ring domain reading the acknowledge from before the reset, and the load
+at the ring edge at which the registered ring reset took effect still
+put the old register value on the held bus (case 2a); the ring reset's
+own return of the toggle to 0 could also count as the second capture
+(case 2b). The core now stays down (``core_up`` 0) until the ring
+domain has seen it down (``core_down_seen`` back through two stages),
+and the ring domain starts no round, with the toggle held at 0, while it
+sees the core down or is in reset. The load is also gated by the
+asynchronously asserted ring reset. The copy becomes valid on the first
+capture after the handshake. The change is commit ``e3c4588``.
+
+3. Tests
+========
+
+The top testbench's new run ``+test=crossings`` (commit ``2ddc6c3``)
+holds one part for each case. Each part was run alone on the RTL before
+the change (``bad12b2``) and after it (``e3c4588``).
+
+===============  =====  ============================================  ======================
+Part             Case   First message before the change               Tries failing before
+===============  =====  ============================================  ======================
+gated_width      1a     ``stream 3: beat 91 of a row of 112 beats     11 of 16
+                        ... got tlast 1``
+gated_count      1b     ``BLOCK_COUNT after row 8 of tile 0 reads     12 of 42
+                        0x0000000d, expected 0x0000000e``
+gated_clear      1c     ``STATUS after a clear while stopped of       3 errors
+                        tile 2 reads 0x00000101``
+gated_reset      1d     ``STATUS of the stopped tile after reset 8    3 of 21
+                        of tile 0 reads 0x00000104``
+overlap_enable   2a     ``DISCARDED_5 after overlapping resets 29     2 of 60
+                        (phase 29.25 ns) reads 0x00000000``
+overlap_ready    2b     ``s_axis_tready high in 72 cycles ... with    10 of 18
+                        a reset port low``
+===============  =====  ============================================  ======================
+
+After the change every part passes, and the bench passes 16 of 16
+items with every earlier run unchanged. ``s_axis_tready`` rose at most
+7.4 ``ring_clk`` cycles after the later reset ended, which the run now
+holds to the interface specification's 10. gated_width accepts a row
+that is discarded whole and counted in ``DISCARDED_t``, because the
+enable can reach the splitter up to a configuration round (three ring
+cycles) after its frame, which specification 7.4 allows; 4 of 16 rows
+were so discarded after the change and 3 of 16 before. Three details of
+case 1a were not reproduced before the change: the first enable after
+power-up ran at the new width, some offers at 42 to 46 core cycles ran
+correctly, and the width-9 row gave 148 beats rather than 144.
+
+The tile testbench's idle check now waits 7 ``ring_clk`` cycles after
+the last output (two status rounds) where it waited 64 core cycles. The
+mutant draw at the top (29 of 30, 17 of 20) leaves the same four
+survivors as before, renumbered (record ``top_mutant_tests.rst``).
+
+4. Tile, run B15
+================
+
+The tile was built by make from an empty build folder on eight threads
+(``make THREADS=8 tile-final tile-final-views tile-reports``) and signed
+off with ``signoff run signoff/rfe_tile.toml -j 4 --record``. The new
+pin makes the tile's die 13,385.2 um2 (13,279.5 in B14), with the same
+core margin.
+
+============================  ====================  ===================================
+Figure                        B14                   B15
+============================  ====================  ===================================
+Cells after synthesis         49,665                50,176
+Clock tree, after repair      not recorded here     +2.4 ps, hold 10.6 / 10.0 ps
+Routed, SS                    -4.2 ps, TNS -2.4 ps  -17.8 ps, TNS -62.4 ps
+Routed, hold SS / FF          not recorded here     -6.3 / +1.7 ps
+Router violations             0                     0
+Route stage                   2,943 s               4,023 s, beside the top's placement
+Swap ECO                      196 swaps             244 swaps
+Sign-off setup (SS)           +16.2 ps              +17.6 ps
+Sign-off hold (FF)            +3.1 ps               +2.5 ps
+IR drop VSS / VDD             0.341 / 0.282%        0.353 / 0.331%
+Sign-off power (TT)           19.18 mW              19.18 mW
+Skew SS / FF (``tile-skew``)  47.5 / 43.7 ps        51.2 / 36.7 ps
+Standby (``power-tile``)      3.51%                 3.53% (0.749 of 21.261 mW)
+============================  ====================  ===================================
+
+The first sign-off run on B15 failed its crossings check, since the
+tile's configuration named ``ring_pending`` as a synchronized source and
+the tile holds no synchronizer of it (it crosses at the top); it was
+stopped, the entry was narrowed to ``core_up`` and ``core_down_seen``,
+and a second run passed every check but record, whose figures had
+moved (``excepted_endpoints: 292, recorded as 284``). The third run,
+with ``--record``, ended in SIGNOFF PASS with 27 checks. Its mutant draw
+(26 of 30, 16 of 20) leaves the eight survivors of record
+``tile_mutant_tests.rst``; survivor 95 there is now 92, the capture
+condition of the ``STRIPE_COLS`` core copy inverted, which without the
+flush term still only moves the copy's update within the 8 ring cycles
+allowed.
+
+``make scan-sim-tile`` on B15's final netlist with the stitch stage's
+chain order file passes all nine chains (2,174 cycles), and
+``gds-cover-tile`` finds every wire and via of the database in the GDS.
+
+5. Top, runs P26 to R20
+=======================
+
+Placement P26 reads +10.4 ps (TNS 0, hold 10.7 ps, 7,846.4 um2 of
+cells, against +4.7 ps and 7,972.2 um2 in P25), and the clock tree C33
++7.3 ps at SS with hold +9.4 ps at SS and -3.4 ps at FF (C32: +7.2,
++16.4 and +2.1 ps), which the routing stage repairs. The routing stage
+R19 read -36.2 ps at SS at global route, hold +15.9 ps at SS and
+-6.3 ps at FF after its repair, and stopped after the detailed router's
+first pass:
+
+.. code-block:: text
+
+   Completing 100% with 8740 violations.
+   Error: ctree_macro_8_o 1 pin not visited #guides = 13
+   Error: ctree_macro_10_o 1 pin not visited #guides = 13
+   [INFO DRT-0180] Post processing.
+   [ERROR DRT-0206] checkConnectivity error.
+   stage time 4953.02 s, peak memory 31542788 kB
+
+The two nets are the clock nets of the ``u_low`` halo macros of tiles
+4 and 3, the two at the top of the spine. The objects left unvisited
+are each net's driver pin (``ctree_macro_8`` and ``ctree_macro_10``,
+BUFx12f) and the wires beside it, so the driver's side of the net was
+not joined to the wires at the macro's clock pin. Every macro clock
+driver stands in the row of its macro's pin, 2.2 um from the macro's
+edge, and the power grid around the two pins is the same as around the
+eleven that routed (a query of the special wires within 1.5 um of each
+pin), so no cause in the layout was found. The route stage now takes a
+script ahead of detailed routing (``route_before_detailed``), and the
+top's names ``flow/top_route_drivers.tcl``, which moves the two drivers
+four rows down and routes their nets again in the incremental global
+router. Run R20 starts the detailed route again from R19's saved global
+repair (``RFE_ROUTE_RESUME=1``, eight threads), which is the database
+that the whole stage would reach before the script.

@@ -19,56 +19,54 @@ window network red, lanes purple, ring node cyan, pins on the east edge.
 
 The routed top of run H6 with the swaps of run E17 (as signed off in
 run S15), drawn by `make picture-top`: the eight tiles in two columns,
-the spine between them.
+the spine between them. It holds the RTL before commit `e3c4588`.
 
-The design is **signed off** at both levels by the sign-off command:
-the tile's whole run ends in SIGNOFF PASS (runs B13 and B14, with the
-clock balance step), and so does the top's (run S15, 29 checks pass).
-Both levels were rebuilt by make from an empty build folder on commit
-`731833f`: the tile (run B14) and the top on its own clock distribution
-against B14's views (runs P25, C32, R18, E16, H6, E17). The top's hold
-misses of run S12 (-5.8 ps at FF at 27 tile output paths) are mended by
-the hold buffer stage (`flow/eco_hold.tcl`): 415 buffers at 299
-endpoints, each on free sites of its own, with paths from a tile's
-output pin held to 16 ps, and the whole top routed again after them
-(run H6), then the swap ECO once more (run E17). Sign-off reads setup
-+12.9 ps at SS and hold +2.4 ps at FF, estimates on the paths to and from
-the halo macros (note under the targets).
+Commit `e3c4588` changed the ring node, so that a stopped tile's ring
+crossings finish while its clock is gated and the core copy of the ring
+registers after a core reset comes only from a round that the ring
+domain started after it had seen the core leave reset (record
+`top_route_eleventh.rst`, sections 1 to 3). The tile has one output
+more, `ring_pending`. Both levels were laid out again on that RTL from
+an empty build folder.
 
-The project's own checks pass too, with no pending item: flat timing of
-both netlists with each level's SPEF meets hold (+2.4 ps at FF, +5.6 ps
-across a tile's edge, where run E13 read -2.2 ps) and setup (+1.0 ps at
-SS between registers, the top's port paths +11.1 ps against the top's
-own reference register), estimates on the macros' paths as well, and the
-skew script finds the top's registers within 76.3 ps at SS (bound
-100 ps) (record `top_route_tenth.rst`).
+The **tile is signed off** on the current RTL: its whole sign-off run
+ends in SIGNOFF PASS (run B15, 27 checks, setup +17.6 ps at SS, hold
++2.5 ps at FF).
 
-The top's figures below come from runs P25 to S15 and the project's
-scripts on them, all made on commit `731833f` from an empty build
-folder, sign-off run S15 with the pending list of that commit (one
-project row, `flat_timing`, which the commit that brings this text
-removes); the tile's from run B14 on the same commit, which printed run
-B13's figures at every stage and in its whole sign-off run (record
-`top_route_tenth.rst`, section 6). Run H5, the first hold stage with
-the 16 ps margin, was ended by a machine stop that took the build
-folder with the databases of runs E13, H4 and S14 (the previous
-sign-off, record `top_route_ninth.rst`). Rows that name earlier runs
-come from earlier commits. runs/ records each run.
+The **top is not signed off** on the current RTL. It was placed (run
+P26) and its clock tree built (run C33) against B15's views; its
+routing stage (run R19) ended after the detailed router's first pass
+with DRT-0206, a connectivity error on the clock nets of the two halo
+macros at the top of the spine. The detailed route was started again
+from the stage's saved global repair with those two nets' drivers moved
+four rows down (run R20, `flow/top_route_drivers.tcl`), and had not
+ended when this text was written. The top's last sign-off, run S15
+(SIGNOFF PASS, 29 checks, setup +12.9 ps at SS and hold +2.4 ps at FF,
+estimates on the paths to and from the halo macros), was made on commit
+`731833f`, on the RTL before `e3c4588`; the pending list names the top's
+open checks.
+
+The tile's figures below come from run B15 and the project's scripts
+on it, made on commit `e3c4588` from an empty build folder (sign-off
+with the configuration of commit `9cdc288`). The top's rows come from
+runs P25 to S15 on commit `731833f` unless they name a later run; they
+describe the top before the ring node change. runs/ records each run.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Tile throughput | at most 20 cycles a block | 17.45 | B13, B14 sign-off, bench |
-| Top throughput, eight tiles | at most 20 cycles a block | 19.42 (600-bit blocks) | S15, bench |
-| Latency, last beat to first pixel | at most 24 cycles | 22 | B13, B14 sign-off, bench |
-| Tile sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 28 checks, setup +16.2 ps, hold +3.1 ps | B13, B14 |
-| Tile routing, DRC, LVS, RTL and netlist equivalence | clean | pass | B13, B14 |
-| Tile static IR drop | at most 0.4% | 0.341% (VSS), 0.282% (VDD) | B13, B14 |
-| Tile power, workload at TT | | 19.15 mW (sign-off), 21.19 mW (`make power-tile`) | B13, B14 |
-| Standby, enabled idle tile | at most 12% of full-load cell power | 3.51% (0.744 of 21.190 mW) | B13, B14, `make power-tile` |
-| Skew within a tile | at most 80 ps | 47.5 ps at SS, 43.7 ps at FF (core_clk; 162.2 ps in B12) | B13, B14, `make tile-skew` |
-| Port registers' skew, tile | signoff's bound (50 ps) | 28.4 ps | B13, B14 |
+| Tile throughput | at most 20 cycles a block | 17.45 | B15 sign-off, bench |
+| Top throughput, eight tiles | at most 20 cycles a block | 19.42 (600-bit blocks) | bench, top function run on `e3c4588` |
+| Latency, last beat to first pixel | at most 24 cycles | 22 | B15 sign-off, bench |
+| Tile sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 27 checks (record written by the run), setup +17.6 ps (SS), hold +2.5 ps (FF) | B15 |
+| Tile routing, DRC, LVS, RTL and netlist equivalence | clean | pass (0 router violations) | B15 |
+| Tile static IR drop | at most 0.4% | 0.353% (VSS), 0.331% (VDD) | B15 |
+| Tile power, workload at TT | | 19.18 mW (sign-off), 21.26 mW (`make power-tile`) | B15 |
+| Standby, enabled idle tile | at most 12% of full-load cell power | 3.53% (0.749 of 21.261 mW) | B15, `make power-tile` |
+| Skew within a tile | at most 80 ps | 51.2 ps at SS, 36.7 ps at FF (core_clk) | B15, `make tile-skew` |
+| Port registers' skew, tile | signoff's bound (50 ps) | 29.6 ps (SS) | B15 |
+| Top layout on the current RTL | routed, signed off | **open**: placement +10.4 ps (P26), clock tree +7.3 ps at SS and hold -3.4 ps at FF before the routing stage's repair (C33); routing stage stopped by DRT-0206 after the detailed router's first pass (R19); detailed route started again with two drivers moved (R20) | P26, C33, R19, R20 |
 | Top routed | routed, GDS | **1 router violation** (M2 spacing, a gate copy's clock net to VSS, as in R13, R16 and H4), no global-route overflow, GDS written by `make top-final`; the sign-off's routing check reads 0 violations and its DRC passes on the 355 of 1,775 windows that it samples | R18, H6, E17, S15 |
 | Top timing, sign-off, func (estimate) | setup and hold met | setup +12.9 ps (SS, the input port path `s_axis_tdata[235]` into the splitter), hold +2.4 ps (FF, a scan input: tile 3's `slice_data[8]` into `slice_data[17]`'s SI; +1.9 ps in S14, -5.8 ps in S12) | S15 |
 | Top timing, sign-off, shift (estimate) | setup and hold met | setup met (+818 ps at SS); hold +2.4 ps at FF (+1.9 ps in S14) | S15 |
@@ -79,13 +77,13 @@ come from earlier commits. runs/ records each run.
 | Skew, top registers | at most 100 ps | 76.3 ps (core_clk), 44.9 ps (ring_clk) at SS; 65.0 and 10.4 ps at FF (133.4 and 128.9 ps at SS in S9) | E17, `make top-skew` |
 | Skew across levels | at most 100 ps | 92.8 ps (core_clk, SS), 75.8 ps (FF); ring_clk 48.9 ps (SS), 17.6 ps (FF) | E17, B14, `make top-skew` |
 | Flat timing, both netlists and SPEFs (estimate) | setup and hold met | setup +1.0 ps (SS, between registers; the top's port paths +11.1 ps against the top's own reference, -2.2 ps as the flat session sets it), hold +2.4 ps (FF; +5.6 ps across a tile's edge, -2.2 ps in E13, -13.3 ps in E10) | E17, B14, `make flat-timing` |
-| Tile cells | about 27,000 (ceiling 54,000) | **49,665** | B10 synthesis |
+| Tile cells | about 27,000 (ceiling 54,000) | **50,176** after synthesis, 46,127 in the sign-off's count | B15 |
 | Top's own cells | about 13,000 (ceiling 39,000 in the sign-off's count) | 36,872, buffers and ties aside (39,559 in S7) | S15 |
 | SLVT share | at most 32% | 8.89% of 515,186 cells (top 9.76%, tile 8.76%) | E17, B14, `make slvt-share` |
-| Scan shift | every chain shifts | tile: 9 chains pass, a cut chain fails; top: 84 chains pass (2,174 cycles) | B14, E17, `make scan-sim-tile`, `scan-sim-top` |
-| Coverage | 90% of lines and branches | tile 96.78% / 96.04%, top 96.97% / 96.53% | B14, S15 |
-| Mutants, tile | 26 of 30, 14 of 20 | 26 of 30, 16 of 20; the 8 survivors analysed, none reachable by a port test | B13, B14, V10 |
-| Mutants, top | 26 of 30, 14 of 20 | 29 of 30, 17 of 20; the same 4 survivors as S7, analysed, none reachable by a port test | S15, V12 |
+| Scan shift, final netlists with the chain order files | every chain shifts | tile: 9 chains pass (2,174 cycles), a cut chain fails; top: 84 chains pass on the top before the ring node change | B15, E17, `make scan-sim-tile`, `scan-sim-top` |
+| Coverage | 90% of lines and branches | tile 96.86% / 96.11%, top 97.19% / 96.59% | B15, top function run on `e3c4588` |
+| Mutants, tile | 26 of 30, 14 of 20 | 26 of 30, 16 of 20; the same 8 survivors as V10 (one of them now in the capture condition without its flush term), analysed, none reachable by a port test | B15, V10 |
+| Mutants, top | 26 of 30, 14 of 20 | 29 of 30, 17 of 20; the same 4 survivors as S7, analysed, none reachable by a port test | top function run on `e3c4588`, V12 |
 | Full load, top and 8 tiles at TT, standard cells without the halo macros | | 215.6 mW (top's own cells 46.1 mW, one tile 21.19 mW) | E17, B14, `make power-top` |
 | 4K video on two tiles | at most 18% of full-load cell power | 13.85% (29.87 of 215.62 mW) | E17, B14, `make power-top` |
 | IR sum of both levels (estimate) | at most 2.4% at peak load | 2.176% (tile 0.341% + top 1.835%, VSS) | B14, S15, `make ir-sum` |
@@ -222,6 +220,33 @@ section 2), so they rest on neither.
 
 ## Open items
 
+- The top is not laid out or signed off on the current RTL. Its
+  routing stage (run R19, 4,953 s on eight threads, 31.5 GB) stopped
+  with DRT-0206 after the detailed router's first pass (8,740
+  violations): on `ctree_macro_8_o` and `ctree_macro_10_o`, the clock
+  nets of the halo macros `u_low` of tiles 4 and 3, each driver and the
+  wires beside it were left unjoined to the wires at the macro's clock
+  pin. The other eleven macro clock nets, placed alike, routed. Run R20
+  starts the detailed route again from the stage's saved global repair
+  (`RFE_ROUTE_RESUME`) with the two drivers moved four rows down
+  (`route_before_detailed` in `flow/config/rfe_top_views.tcl`). The
+  hold stage, the swap ECOs, the final stage, the top's sign-off, flat
+  timing, the top's skew, SLVT share, scan shift, GDS cover, power and
+  IR sum, and the top's hand-off views all wait for it; the pending
+  list names the top's checks.
+- The top's hand-off rules (`make top-views`, `handoff-sdc-top`) were
+  run only on copies of the placed and clock-tree databases, where the
+  stand-alone SDCs agreed with the project's to 0.000 ps; `make handoff`
+  has not yet passed. The written SDCs carry no comments, so the
+  timing exceptions' reasons stand only in `constraints/*.sdc`, and they
+  were read back only in OpenROAD.
+- A second core reset that begins within about three ring cycles of the
+  end of the first one's handshake can meet `core_down_seen` still high,
+  so the core would leave it without the ring domain having seen it
+  down (reasoning, not simulated). The copy is then taken from a round
+  that the ring domain started after the first reset.
+- The halo macros have no layout in the GDS, so the top's DRC and LVS
+  cover the cells and tiles around their abstracts only.
 - The tile's view hides how far its output paths' early delays lie
   below the late ones: a probe on run B14 found 10 to 12 ps on the data
   outputs and 50 to 117 ps on the single-bit flags (`blk_in_ready`,
