@@ -273,12 +273,11 @@ section 2), so they rest on neither.
 - The top workload is run at 600 bits a block on 32-block stripes. At
   exactly 640 bits the link itself needs 20.04 cycles a received block
   (specification, section 6.2).
-- CI passed 16 of 16 steps on a fresh clone of `03cf513` (`bash .ci/run`
-  with an empty HOME, about 1,950 s at the lowest priority beside the
-  project's scripts), and on `731833f` before it (about 1,900 s). The
-  commits after `03cf513` change the documents, the run records and
-  `flow/report.tcl` (the stage reports), which CI does not run; CI was
-  not run on them.
+- CI passed 16 of 16 steps on a fresh clone of `9cdc288` (`bash
+  .ci/run` with an empty HOME, 2,809 s on four cores at the lowest
+  priority beside the top's routing stage). The commits after it change
+  the route stage, the top's settings for its route, the documents and
+  the run records; CI runs none of the route stage.
 
 ## Layout of the repository
 
