@@ -105,7 +105,7 @@ $(P)/7_cts.stamp: $(P)/6_stitch.odb $(TILE_FINAL_VIEWS) flow/cts.tcl flow/top_cl
 $(P)/7_cts.odb: $(P)/7_cts.stamp
 	$(call run_logged,openroad,$(TOP_FINAL_ENV) RFE_IN=$(P)/6_stitch.odb RFE_OUT=$@ $(STAGE_TIME) $(OPENROAD) flow/cts.tcl)
 
-$(P)/8_route.stamp: $(P)/7_cts.odb flow/route.tcl flow/enable_paths.tcl flow/top_route_drivers.tcl $(COMMON) $(TOP_SETTINGS) $(TOP_VIEW_SETTINGS) constraints/rfe_top.sdc FORCE
+$(P)/8_route.stamp: $(P)/7_cts.odb flow/route.tcl flow/enable_paths.tcl flow/route_pin_guides.tcl $(COMMON) $(TOP_SETTINGS) $(TOP_VIEW_SETTINGS) constraints/rfe_top.sdc FORCE
 	$(content_stamp)
 $(P)/8_route.odb: $(P)/8_route.stamp
 	$(call run_logged,openroad,$(TOP_FINAL_ENV) RFE_IN=$(P)/7_cts.odb RFE_OUT=$@ $(STAGE_TIME) $(OPENROAD) flow/route.tcl)

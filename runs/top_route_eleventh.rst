@@ -145,7 +145,7 @@ allowed.
 chain order file passes all nine chains (2,174 cycles), and
 ``gds-cover-tile`` finds every wire and via of the database in the GDS.
 
-5. Top, runs P26 to R20
+5. Top, runs P26 to R21
 =======================
 
 Placement P26 reads +10.4 ps (TNS 0, hold 10.7 ps, 7,846.4 um2 of
@@ -169,14 +169,28 @@ The two nets are the clock nets of the ``u_low`` halo macros of tiles
 4 and 3, the two at the top of the spine. The objects left unvisited
 are each net's driver pin (``ctree_macro_8`` and ``ctree_macro_10``,
 BUFx12f) and the wires beside it, so the driver's side of the net was
-not joined to the wires at the macro's clock pin. Every macro clock
-driver stands in the row of its macro's pin, 2.2 um from the macro's
-edge, and the power grid around the two pins is the same as around the
-eleven that routed (a query of the special wires within 1.5 um of each
-pin), so no cause in the layout was found. The route stage now takes a
-script ahead of detailed routing (``route_before_detailed``), and the
-top's names ``flow/top_route_drivers.tcl``, which moves the two drivers
-four rows down and routes their nets again in the incremental global
-router. Run R20 starts the detailed route again from R19's saved global
-repair (``RFE_ROUTE_RESUME=1``, eight threads), which is the database
-that the whole stage would reach before the script.
+not joined to the wires at the macro's clock pin. Run R20 started the detailed route again from R19's saved global repair
+(``RFE_ROUTE_RESUME=1``, eight threads) with the two drivers moved four
+rows down. ``ctree_macro_10_o`` then routed, but the first pass ended
+again on ``ctree_macro_8_o`` (DRT-0206, 1,941 s). Its last wires went
+up from M4 to M6 and down again to end in a V4 via at the pin's edge:
+
+.. code-block:: text
+
+   frPathSeg: begin (143649 654396 ) end ( 146124 654396 ) layerNum 8
+   frPathSeg: begin (146124 654416 ) end ( 146220 654416 ) layerNum 12
+   frVia: at ( 146220 654360 )   VIA45
+
+The macro's clock pin is an M4 square from y = 654.348 to 654.372 um,
+and the global router's gcells have an edge at 654.360 um, so the pin
+lies half in each of two gcells. The net's M4 guide covered only the
+upper one; clock nets are routed on M4 and above, so the lower gcell
+held no guide on a layer that the net may use at the pin. The same holds
+for tile 3's macro, whose driver moved in R20, and for the clock pins of
+tiles 3 and 4; none of the eleven other macro clock pins crosses a gcell
+edge. The route stage's hook ``route_before_detailed`` names
+``flow/route_pin_guides.tcl`` at the top: each clock pin of a hard block
+that crosses a gcell edge gets a guide on its layer in every gcell that
+it touches (four guides, for those four pins), and the drivers stay
+where the routing stage placed them. Run R21 starts the detailed route
+again from R19's saved global repair with that script.

@@ -91,16 +91,9 @@ set clock_tree_timing_repair 1
 # stopped (run R11).
 set route_hold_on_placement 1
 
-# The detailed router of run R19 stopped after its first pass with
-# DRT-0206 (checkConnectivity) on the clock nets of the two halo macros at
-# the top of the spine, ctree_macro_8_o and ctree_macro_10_o: each net's
-# driver and the wires beside it were left unjoined to the wires at the
-# macro's clock pin. Both drivers stand in the row of that pin, as every
-# macro clock driver does, and the other eleven routed. They move four
-# rows down, so that their nets reach the pins from below.
-set route_before_detailed flow/top_route_drivers.tcl
-set route_moved_drivers   {ctree_macro_8 ctree_macro_10}
-set route_driver_rows     4
+# Guides over the hard blocks' clock pins that cross a gcell edge, which
+# the detailed router could not join otherwise (runs R19 and R20)
+set route_before_detailed flow/route_pin_guides.tcl
 
 # ----------------------------------------------------------------------
 # Timing ECO

@@ -39,8 +39,10 @@ routing stage (run R19) ended after the detailed router's first pass
 with DRT-0206, a connectivity error on the clock nets of the two halo
 macros at the top of the spine. The detailed route was started again
 from the stage's saved global repair with those two nets' drivers moved
-four rows down (run R20, `flow/top_route_drivers.tcl`), and had not
-ended when this text was written. The top's last sign-off, run S15
+four rows down (run R20), which ended the same way on one of them. Run
+R21 starts it again with guides over the two macros' clock pins, which
+lie across an edge of the global router's grid, and had not ended when
+this text was written. The top's last sign-off, run S15
 (SIGNOFF PASS, 29 checks, setup +12.9 ps at SS and hold +2.4 ps at FF,
 estimates on the paths to and from the halo macros), was made on commit
 `731833f`, on the RTL before `e3c4588`; the pending list names the top's
@@ -66,7 +68,7 @@ describe the top before the ring node change. runs/ records each run.
 | Standby, enabled idle tile | at most 12% of full-load cell power | 3.53% (0.749 of 21.261 mW) | B15, `make power-tile` |
 | Skew within a tile | at most 80 ps | 51.2 ps at SS, 36.7 ps at FF (core_clk) | B15, `make tile-skew` |
 | Port registers' skew, tile | signoff's bound (50 ps) | 29.6 ps (SS) | B15 |
-| Top layout on the current RTL | routed, signed off | **open**: placement +10.4 ps (P26), clock tree +7.3 ps at SS and hold -3.4 ps at FF before the routing stage's repair (C33); routing stage stopped by DRT-0206 after the detailed router's first pass (R19); detailed route started again with two drivers moved (R20) | P26, C33, R19, R20 |
+| Top layout on the current RTL | routed, signed off | **open**: placement +10.4 ps (P26), clock tree +7.3 ps at SS and hold -3.4 ps at FF before the routing stage's repair (C33); routing stage stopped by DRT-0206 after the detailed router's first pass (R19), and again with two drivers moved (R20); detailed route started again with guides over the clock pins that cross a gcell edge (R21) | P26, C33, R19 to R21 |
 | Top routed | routed, GDS | **1 router violation** (M2 spacing, a gate copy's clock net to VSS, as in R13, R16 and H4), no global-route overflow, GDS written by `make top-final`; the sign-off's routing check reads 0 violations and its DRC passes on the 355 of 1,775 windows that it samples | R18, H6, E17, S15 |
 | Top timing, sign-off, func (estimate) | setup and hold met | setup +12.9 ps (SS, the input port path `s_axis_tdata[235]` into the splitter), hold +2.4 ps (FF, a scan input: tile 3's `slice_data[8]` into `slice_data[17]`'s SI; +1.9 ps in S14, -5.8 ps in S12) | S15 |
 | Top timing, sign-off, shift (estimate) | setup and hold met | setup met (+818 ps at SS); hold +2.4 ps at FF (+1.9 ps in S14) | S15 |
@@ -223,17 +225,19 @@ section 2), so they rest on neither.
 - The top is not laid out or signed off on the current RTL. Its
   routing stage (run R19, 4,953 s on eight threads, 31.5 GB) stopped
   with DRT-0206 after the detailed router's first pass (8,740
-  violations): on `ctree_macro_8_o` and `ctree_macro_10_o`, the clock
-  nets of the halo macros `u_low` of tiles 4 and 3, each driver and the
-  wires beside it were left unjoined to the wires at the macro's clock
-  pin. The other eleven macro clock nets, placed alike, routed. Run R20
-  starts the detailed route again from the stage's saved global repair
-  (`RFE_ROUTE_RESUME`) with the two drivers moved four rows down
-  (`route_before_detailed` in `flow/config/rfe_top_views.tcl`). The
-  hold stage, the swap ECOs, the final stage, the top's sign-off, flat
-  timing, the top's skew, SLVT share, scan shift, GDS cover, power and
-  IR sum, and the top's hand-off views all wait for it; the pending
-  list names the top's checks.
+  violations) on `ctree_macro_8_o` and `ctree_macro_10_o`, the clock
+  nets of the halo macros `u_low` of tiles 4 and 3: each macro's M4
+  clock pin lies across a gcell edge, and the net's M4 guide covered one
+  of the two gcells only, while clock nets are routed on M4 and above.
+  Run R20, the detailed route started again from the stage's saved
+  global repair (`RFE_ROUTE_RESUME`) with the two drivers moved, ended
+  the same way on `ctree_macro_8_o`. Run R21 starts it again with a
+  guide over every gcell that such a clock pin touches
+  (`flow/route_pin_guides.tcl`, named by `route_before_detailed` in
+  `flow/config/rfe_top_views.tcl`). The hold stage, the swap ECOs, the
+  final stage, the top's sign-off, flat timing, the top's skew, SLVT
+  share, scan shift, GDS cover, power and IR sum, and the top's
+  hand-off views all wait for it; the pending list names the top.
 - The top's hand-off rules (`make top-views`, `handoff-sdc-top`) were
   run only on copies of the placed and clock-tree databases, where the
   stand-alone SDCs agreed with the project's to 0.000 ps; `make handoff`
