@@ -617,6 +617,12 @@ if {$reroute eq "all"} {
 }
 
 global_route -end_incremental -congestion_report_file $stem.congestion.rpt
+
+# The routing stage's script ahead of detailed routing runs here too, as
+# this stage routes again from the global router's guides.
+if {[info exists route_before_detailed]} {
+  source $route_before_detailed
+}
 detailed_route -output_drc $stem.drc.rpt -verbose 1
 
 set violations 0
