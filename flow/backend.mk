@@ -105,7 +105,7 @@ $(P)/7_cts.stamp: $(P)/6_stitch.odb $(TILE_FINAL_VIEWS) flow/cts.tcl flow/top_cl
 $(P)/7_cts.odb: $(P)/7_cts.stamp
 	$(call run_logged,openroad,$(TOP_FINAL_ENV) RFE_IN=$(P)/6_stitch.odb RFE_OUT=$@ $(STAGE_TIME) $(OPENROAD) flow/cts.tcl)
 
-$(P)/8_route.stamp: $(P)/7_cts.odb flow/route.tcl flow/enable_paths.tcl flow/route_pin_guides.tcl $(COMMON) $(TOP_SETTINGS) $(TOP_VIEW_SETTINGS) constraints/rfe_top.sdc FORCE
+$(P)/8_route.stamp: $(P)/7_cts.odb flow/route.tcl flow/enable_paths.tcl $(COMMON) $(TOP_SETTINGS) $(TOP_VIEW_SETTINGS) constraints/rfe_top.sdc FORCE
 	$(content_stamp)
 $(P)/8_route.odb: $(P)/8_route.stamp
 	$(call run_logged,openroad,$(TOP_FINAL_ENV) RFE_IN=$(P)/7_cts.odb RFE_OUT=$@ $(STAGE_TIME) $(OPENROAD) flow/route.tcl)
@@ -119,7 +119,7 @@ $(P)/8_eco.odb: $(P)/8_eco.stamp
 
 # Hold buffers where swaps could not mend hold, with the changed nets or
 # every net routed again (eco_hold.tcl), on the swap ECO's parasitics
-$(P)/8_hold.stamp: $(P)/8_eco.odb flow/eco_hold.tcl flow/route_pin_guides.tcl $(COMMON) $(TOP_SETTINGS) $(TOP_VIEW_SETTINGS) $(TOP_ECO_SETTINGS) constraints/rfe_top.sdc FORCE
+$(P)/8_hold.stamp: $(P)/8_eco.odb flow/eco_hold.tcl $(COMMON) $(TOP_SETTINGS) $(TOP_VIEW_SETTINGS) $(TOP_ECO_SETTINGS) constraints/rfe_top.sdc FORCE
 	$(content_stamp)
 $(P)/8_hold.odb: $(P)/8_hold.stamp
 	$(call run_logged,openroad,$(TOP_FINAL_ENV) RFE_IN=$(P)/8_eco.odb RFE_SPEF=$(P)/8_eco.spef RFE_ECO_SETTINGS=$(TOP_ECO_SETTINGS) RFE_OUT=$@ $(STAGE_TIME) $(OPENROAD) flow/eco_hold.tcl)

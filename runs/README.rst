@@ -172,6 +172,7 @@ P26  top    placement          10.4      0.0        10.7       not run   not    
 C33  top    clock tree         7.3       0.0        -3.4       not run   not      n/a         `top_route_eleventh.rst`_
 R19  top    detailed route *   -36.2     n/a        -6.3       0         8740     n/a         `top_route_eleventh.rst`_
 R20  top    detailed route *   -36.2     n/a        -6.3       0         8734     n/a         `top_route_eleventh.rst`_
+R21  top    detailed route *   -36.2     n/a        -6.3       0         8740     n/a         `top_route_eleventh.rst`_
 ===  =====  =================  ========  =========  =========  ========  =======  ==========  ============================
 
 Run R12 (marked \*) was ended by a machine stop in its detailed route,
@@ -208,9 +209,9 @@ print the figures of runs B13, P24, C31, R16 and E15, and H6 makes
 H5's buffers. Run H6's slack is as run E17 read it on H6's own
 extraction before swapping.
 Runs B15 to R19 are made from an empty build folder on the ring node
-change of commit ``e3c4588``. Runs R19 and R20 (marked \*) stopped with
-DRT-0206 after the detailed router's first pass, R20 being that pass
-started again from R19's saved global repair; their slack is after the
+change of commit ``e3c4588``. Runs R19 to R21 (marked \*) stopped with
+DRT-0206 after the detailed router's first pass, R20 and R21 being that
+pass started again from R19's saved global repair; their slack is after the
 stage's hold rounds at global route, and their DRC column is the
 router's count after that pass.
 

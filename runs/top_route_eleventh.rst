@@ -188,9 +188,44 @@ upper one; clock nets are routed on M4 and above, so the lower gcell
 held no guide on a layer that the net may use at the pin. The same holds
 for tile 3's macro, whose driver moved in R20, and for the clock pins of
 tiles 3 and 4; none of the eleven other macro clock pins crosses a gcell
-edge. The route stage's hook ``route_before_detailed`` names
-``flow/route_pin_guides.tcl`` at the top: each clock pin of a hard block
-that crosses a gcell edge gets a guide on its layer in every gcell that
-it touches (four guides, for those four pins), and the drivers stay
-where the routing stage placed them. Run R21 starts the detailed route
-again from R19's saved global repair with that script.
+edge.
+
+Run R21 started the detailed route again from the same saved global
+repair with a guide on M4 in every gcell that such a clock pin touches
+(four guides, for those four pins), through the route stage's new hook
+``route_before_detailed``, and the drivers where the routing stage had
+placed them. Its first pass printed R19's counts at every tenth (3,400,
+3,471, 3,657, 5,013, 5,096, 7,597, 7,637, 7,713 and 8,740 violations)
+and ended with DRT-0206 on both nets again, with the same wires (1,977
+s, 28.8 GB). The guides therefore did not change the router's path, and
+the cause is not the guides' coverage:
+
+.. code-block:: text
+
+   frPathSeg: begin (145629 654396 ) end ( 146124 654396 ) layerNum 8
+   frPathSeg: begin (146124 654416 ) end ( 146220 654416 ) layerNum 12
+   frPathSeg: begin (146220 654360 ) end ( 146220 654416 ) layerNum 10
+   INSTTERM: (INST/CELL/TERM/NET) ctree_macro_8 BUFx12f_ASAP7_75t_L Y ctree_macro_8_o
+
+Each net ends in a V4 via whose centre lies 12 nm outside the macro's
+edge (x = 146.220 um against the pin's 146.232 to 146.256 um), so that
+only the via's M4 enclosure overlaps the 24 nm pin, and the router's own
+connectivity check does not count that as joining the pin. The eleven
+other macro clock pins stand at the same x and at the same phase of the
+M4 and M5 tracks, so what steers these two nets to that access was not
+found. The guide script was taken out again; the hook and the restart
+from the saved global repair stay in the route stage.
+
+6. Open
+=======
+
+The top is not routed on the RTL of commit ``e3c4588``, and its
+sign-off, hold stage, swap ECOs, flat timing, skew, SLVT share, scan
+shift, GDS cover, power, IR sum and hand-off views wait for a route.
+Ways not yet tried: pin access of the two macro clock pins read out
+before detailed routing (``pin_access``), the halo macros placed by a
+track or a gcell away from their present places, which needs the top's
+floorplan and every later stage again, and the two nets routed alone
+first. The route of R18, on the tile outline before the new pin, had
+none of this, and the floorplan's macro places were not compared
+between the two runs.

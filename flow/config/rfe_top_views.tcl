@@ -91,10 +91,6 @@ set clock_tree_timing_repair 1
 # stopped (run R11).
 set route_hold_on_placement 1
 
-# Guides over the hard blocks' clock pins that cross a gcell edge, which
-# the detailed router could not join otherwise (runs R19 and R20)
-set route_before_detailed flow/route_pin_guides.tcl
-
 # ----------------------------------------------------------------------
 # Timing ECO
 # ----------------------------------------------------------------------

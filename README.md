@@ -34,19 +34,15 @@ ends in SIGNOFF PASS (run B15, 27 checks, setup +17.6 ps at SS, hold
 +2.5 ps at FF).
 
 The **top is not signed off** on the current RTL. It was placed (run
-P26) and its clock tree built (run C33) against B15's views; its
-routing stage (run R19) ended after the detailed router's first pass
-with DRT-0206, a connectivity error on the clock nets of the two halo
-macros at the top of the spine. The detailed route was started again
-from the stage's saved global repair with those two nets' drivers moved
-four rows down (run R20), which ended the same way on one of them. Run
-R21 starts it again with guides over the two macros' clock pins, which
-lie across an edge of the global router's grid, and had not ended when
-this text was written. The top's last sign-off, run S15
+P26) and its clock tree built (run C33) against B15's views, but its
+detailed route stops after the router's first pass with DRT-0206, a
+connectivity error on the clock nets of the two halo macros at the top
+of the spine (run R19, and runs R20 and R21 started again from the
+stage's saved global repair with two changes that did not help; record
+`top_route_eleventh.rst`, section 5). The top's last sign-off, run S15
 (SIGNOFF PASS, 29 checks, setup +12.9 ps at SS and hold +2.4 ps at FF,
 estimates on the paths to and from the halo macros), was made on commit
-`731833f`, on the RTL before `e3c4588`; the pending list names the top's
-open checks.
+`731833f`, on the RTL before `e3c4588`; the pending list names the top.
 
 The tile's figures below come from run B15 and the project's scripts
 on it, made on commit `e3c4588` from an empty build folder (sign-off
@@ -68,7 +64,7 @@ describe the top before the ring node change. runs/ records each run.
 | Standby, enabled idle tile | at most 12% of full-load cell power | 3.53% (0.749 of 21.261 mW) | B15, `make power-tile` |
 | Skew within a tile | at most 80 ps | 51.2 ps at SS, 36.7 ps at FF (core_clk) | B15, `make tile-skew` |
 | Port registers' skew, tile | signoff's bound (50 ps) | 29.6 ps (SS) | B15 |
-| Top layout on the current RTL | routed, signed off | **open**: placement +10.4 ps (P26), clock tree +7.3 ps at SS and hold -3.4 ps at FF before the routing stage's repair (C33); routing stage stopped by DRT-0206 after the detailed router's first pass (R19), and again with two drivers moved (R20); detailed route started again with guides over the clock pins that cross a gcell edge (R21) | P26, C33, R19 to R21 |
+| Top layout on the current RTL | routed, signed off | **open**: placement +10.4 ps (P26), clock tree +7.3 ps at SS and hold -3.4 ps at FF before the routing stage's repair (C33); detailed route stopped by DRT-0206 after the router's first pass (R19), and again when started from the saved global repair with two drivers moved (R20) and with guides over the two clock pins (R21) | P26, C33, R19 to R21 |
 | Top routed | routed, GDS | **1 router violation** (M2 spacing, a gate copy's clock net to VSS, as in R13, R16 and H4), no global-route overflow, GDS written by `make top-final`; the sign-off's routing check reads 0 violations and its DRC passes on the 355 of 1,775 windows that it samples | R18, H6, E17, S15 |
 | Top timing, sign-off, func (estimate) | setup and hold met | setup +12.9 ps (SS, the input port path `s_axis_tdata[235]` into the splitter), hold +2.4 ps (FF, a scan input: tile 3's `slice_data[8]` into `slice_data[17]`'s SI; +1.9 ps in S14, -5.8 ps in S12) | S15 |
 | Top timing, sign-off, shift (estimate) | setup and hold met | setup met (+818 ps at SS); hold +2.4 ps at FF (+1.9 ps in S14) | S15 |
@@ -223,25 +219,27 @@ section 2), so they rest on neither.
 ## Open items
 
 - The top is not laid out or signed off on the current RTL. Its
-  routing stage (run R19, 4,953 s on eight threads, 31.5 GB) stopped
-  with DRT-0206 after the detailed router's first pass (8,740
-  violations) on `ctree_macro_8_o` and `ctree_macro_10_o`, the clock
-  nets of the halo macros `u_low` of tiles 4 and 3: each macro's M4
-  clock pin lies across a gcell edge, and the net's M4 guide covered one
-  of the two gcells only, while clock nets are routed on M4 and above.
-  Run R20, the detailed route started again from the stage's saved
-  global repair (`RFE_ROUTE_RESUME`) with the two drivers moved, ended
-  the same way on `ctree_macro_8_o`. Run R21 starts it again with a
-  guide over every gcell that such a clock pin touches
-  (`flow/route_pin_guides.tcl`, named by `route_before_detailed` in
-  `flow/config/rfe_top_views.tcl`). The hold stage, the swap ECOs, the
-  final stage, the top's sign-off, flat timing, the top's skew, SLVT
-  share, scan shift, GDS cover, power and IR sum, and the top's
-  hand-off views all wait for it; the pending list names the top.
-- The top's hand-off rules (`make top-views`, `handoff-sdc-top`) were
-  run only on copies of the placed and clock-tree databases, where the
-  stand-alone SDCs agreed with the project's to 0.000 ps; `make handoff`
-  has not yet passed. The written SDCs carry no comments, so the
+  routing stage (run R19, 4,953 s on eight threads, 31.5 GB) stops with
+  DRT-0206 after the detailed router's first pass (8,740 violations), on
+  `ctree_macro_8_o` and `ctree_macro_10_o`, the clock nets of the halo
+  macros `u_low` of tiles 3 and 4: each net ends in a V4 via whose
+  centre lies 12 nm outside the macro's 24 nm M4 clock pin, and the
+  router's check does not count it as joined. Starting the detailed
+  route again from the stage's saved global repair
+  (`RFE_ROUTE_RESUME=1`) with the two drivers moved four rows down (run
+  R20) routed one of the two, and with M4 guides over every gcell of the
+  two pins (run R21) changed nothing. The route stage keeps its hook
+  ahead of detailed routing (`route_before_detailed`) and the restart;
+  the top's settings name no script. The pending list names the top,
+  and its hold stage, swap ECOs, final stage, sign-off, flat timing,
+  skew, SLVT share, scan shift, GDS cover, power, IR sum and hand-off
+  views wait for a route (record `top_route_eleventh.rst`, section 6).
+- The tile's stand-alone SDCs agree with the project's SDC on run B15
+  (four checks, 1,949 figures in func and 1,269 in shift, 0.000 ps
+  apart). The top's hand-off rules (`make top-views`, `handoff-sdc-top`)
+  were run only on copies of the placed and clock-tree databases, where
+  the stand-alone SDCs agreed to 0.000 ps as well; `make handoff` has
+  not passed, since the top has no routed database on the current RTL. The written SDCs carry no comments, so the
   timing exceptions' reasons stand only in `constraints/*.sdc`, and they
   were read back only in OpenROAD.
 - A second core reset that begins within about three ring cycles of the
@@ -316,7 +314,8 @@ platform of OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`.
 | `make top-hold` | the top's hold buffer stage (`flow/eco_hold.tcl`, settings in `flow/config/rfe_top_eco.tcl`): buffers on the swap ECO's parasitics, then the whole top routed again (about 2.2 hours on 14 threads) |
 | `make top-post` | the swap ECO once more on the hold stage's routing, which the final stage reads |
 | `make signoff` | every level rebuilt to GDS, both sign-off runs and the project's scripts (`scripts/signoff.sh`) |
-| `make handoff` | the hand-off views of both levels in `build/handoff` |
+| `make handoff` | the hand-off of both levels in `build/handoff`: each level's database, GDS, final netlist, SPEF, LEF abstract, Liberty model per corner (the top's from `make top-views`, one session a corner) and stand-alone SDCs per mode and sign-off corner, and the tile's pin order file; it fails on a missing file |
+| `make handoff-sdc-tile`, `handoff-sdc-top`, `handoff-sdc-bad` | each stand-alone SDC (`flow/handoff_sdc.tcl`, written by `write_sdc`) read alone in a clean environment and compared with the project's SDC, path and port figures to 0.01 ps; the bad case must fail |
 | `make tile-skew`, `scan-sim-tile`, `slvt-share`, `flat-timing`, `power`, `gds-cover-tile` | the project's own checks, each with a `-bad` target that must fail |
 | `make picture` / `make picture-top` | the layout pictures in `doc/images` |
 | `python3 tests/cases/gen_cases.py` | regenerates the test cases from the model |
