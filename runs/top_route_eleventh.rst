@@ -222,8 +222,13 @@ from the saved global repair stay in the route stage.
 The top is not routed on the RTL of commit ``e3c4588``, and its
 sign-off, hold stage, swap ECOs, flat timing, skew, SLVT share, scan
 shift, GDS cover, power, IR sum and hand-off views wait for a route.
-Ways not yet tried: pin access of the two macro clock pins read out
-before detailed routing (``pin_access``), the halo macros placed by a
+A probe by hand on R19's saved global repair (``pin_access`` on six
+threads, 4.5 minutes) found no preferred access point on the clock pin
+of either failing macro, nor on those of tile 5's ``u_low`` and tile 4's
+``u_high``, which route, so the access points read so do not separate
+them. Every ``u_low`` macro's pins draw DRT-0419 (no routing track
+through the pin's centre) in all three runs. Ways not yet tried: the
+halo macros placed by a
 track or a gcell away from their present places, which needs the top's
 floorplan and every later stage again, and the two nets routed alone
 first. The route of R18, on the tile outline before the new pin, had

@@ -107,18 +107,20 @@ section 2), so they rest on neither.
   a chain, at most 1,200 flops a top-level chain, clock gates' test pins
   on scan_en, and a buffer on every scan input. The scan shift simulation
   passes through every chain of both levels and fails on a cut chain.
-- The tile, signed off: SIGNOFF PASS on its whole run (runs B11, B12 and
-  B13). Run B13 adds a balance step to its clock tree stage
-  (`flow/tile_clock_balance.tcl`, record `tile_clock_balance.rst`), which
-  takes its skew from 162.2 ps to 47.5 ps at SS.
-  Its clock tree, routing, timing ECO, fill, GDS and views come from make.
+- The tile, signed off on the current RTL: SIGNOFF PASS on its whole
+  run (run B15, from an empty build folder; runs B11 to B14 on earlier
+  RTL). Its clock tree stage holds a balance step
+  (`flow/tile_clock_balance.tcl`, record `tile_clock_balance.rst`). Its
+  clock tree, routing, timing ECO, fill, GDS and views come from make.
   The views are written one corner a session from the routed database
   with its SPEF (`build/tile/9_final.lef`, `9_final_{SS,TT,FF}.lib`), and
-  the tile's pin order file is `build/tile/rfe_tile.pins.tsv`.
-  Run B14 rebuilt it from an empty build folder with the route stage of
-  commits `9d331ce` and `cd9eda3` to B13's figures at every stage and
-  in a whole sign-off run (SIGNOFF PASS, 28 checks), its route in 49
-  minutes on eight threads.
+  the tile's pin order file is `build/tile/rfe_tile.pins.tsv`. B15's
+  route took 4,023 s on eight threads beside the top's placement.
+- A stopped tile's ring crossings and the core copy after overlapping
+  resets (commit `e3c4588`, record `top_route_eleventh.rst`): the six
+  cases of the top bench's crossings run fail on the RTL before the
+  change and pass on it, and the tile is signed off on it; the top is
+  not yet (open items).
 - The top's own clock distribution (`flow/top_clock_tree.tcl`,
   `flow/top_clock_balance.tcl`): a trunk and H-trees over the spine's
   bands and the tile rows, each clock gate copied by band, roots padded so
