@@ -226,8 +226,10 @@ A probe by hand on R19's saved global repair (``pin_access`` on six
 threads, 4.5 minutes) found no preferred access point on the clock pin
 of either failing macro, nor on those of tile 5's ``u_low`` and tile 4's
 ``u_high``, which route, so the access points read so do not separate
-them. Every ``u_low`` macro's pins draw DRT-0419 (no routing track
-through the pin's centre) in all three runs. Ways not yet tried: the
+them. In all three runs the pins of the ``u_low`` macros of tiles 0
+to 3 draw DRT-0419 (no routing track through the pin's centre) until
+the warning's limit of 1,000 messages, so the later macros are not
+listed. Ways not yet tried: the
 halo macros placed by a
 track or a gcell away from their present places, which needs the top's
 floorplan and every later stage again, and the two nets routed alone
