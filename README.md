@@ -11,7 +11,7 @@ top hold the bottom rows of every block column for the next block row.
 
 ![Routed tile](doc/images/tile_routed.png)
 
-The routed tile, drawn by `make picture` (`scripts/layout_picture.py`):
+The routed tile of run B15, drawn by `make picture` (`scripts/layout_picture.py`):
 registers coloured by unit, parser blue, decoders orange, store green,
 window network red, lanes purple, ring node cyan, pins on the east edge.
 
@@ -26,8 +26,8 @@ crossings finish while its clock is gated and the core copy of the ring
 registers after a core reset comes only from a round that the ring
 domain started after it had seen the core leave reset (record
 `top_route_eleventh.rst`, sections 1 to 3). The tile has one output
-more, `ring_pending`. Both levels were laid out again on that RTL from
-an empty build folder.
+more, `ring_pending`. On that RTL the tile was laid out again from an
+empty build folder, and the top up to its clock tree.
 
 The **tile is signed off** on the current RTL: its whole sign-off run
 ends in SIGNOFF PASS (run B15, 27 checks, setup +17.6 ps at SS, hold
