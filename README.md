@@ -277,11 +277,10 @@ section 2), so they rest on neither.
 - The top workload is run at 600 bits a block on 32-block stripes. At
   exactly 640 bits the link itself needs 20.04 cycles a received block
   (specification, section 6.2).
-- CI passed 16 of 16 steps on a fresh clone of `9cdc288` (`bash
-  .ci/run` with an empty HOME, 2,809 s on four cores at the lowest
-  priority beside the top's routing stage). The commits after it change
-  the route stage, the top's settings for its route, the documents and
-  the run records; CI runs none of the route stage.
+- CI passed 16 of 16 steps on a fresh clone of `19c5439` (`bash
+  .ci/run` with an empty HOME, on eight cores at the lowest priority),
+  and on `9cdc288` before it. The commits after `19c5439` change the
+  documents, the run records and the tile picture only.
 
 ## Layout of the repository
 
