@@ -143,7 +143,7 @@ $(P)/2_scan.stamp: $(P)/1_synth.v $(TILE_VIEWS) flow/scan.tcl $(COMMON) $(TOP_SE
 $(P)/2_scan.odb: $(P)/2_scan.stamp
 	$(call run_logged,openroad,$(TOP_ENV) RFE_NETLIST=$(@D)/1_synth.v RFE_OUT=$@ $(OPENROAD) flow/scan.tcl)
 
-$(P)/3_floorplan.stamp: $(P)/2_scan.odb flow/floorplan_top.tcl $(COMMON) $(TOP_SETTINGS) FORCE
+$(P)/3_floorplan.stamp: $(P)/2_scan.odb flow/floorplan_top.tcl flow/macro_tracks.tcl $(COMMON) $(TOP_SETTINGS) FORCE
 	$(content_stamp)
 $(P)/3_floorplan.odb: $(P)/3_floorplan.stamp
 	$(call run_logged,openroad,$(TOP_ENV) RFE_IN=$(P)/2_scan.odb RFE_OUT=$@ $(OPENROAD) flow/floorplan_top.tcl)

@@ -3,6 +3,7 @@
 # ======================================================================
 
 source flow/common.tcl
+source flow/macro_tracks.tcl
 load_stage
 set block [ord::get_db_block]
 set db    [ord::get_db]
@@ -159,6 +160,47 @@ foreach side {west east} {
       -location [list $high_x $high_y] -orientation $macro_orient -exact
     place_macro -macro_name [[dict get $low_ram $number] getName] \
       -location [list $low_x $ram_y] -orientation $macro_orient -exact
+  }
+}
+
+# ----------------------------------------------------------------------
+# Halo macro pins on M4 tracks
+# ----------------------------------------------------------------------
+# The halo macros' signal pins are M4 squares on the pin edge, reached
+# only along M4. With the macros snapped to the rows alone, every pin of
+# the u_low macros lay 12 nm off the M4 tracks (DRT-0419), and the
+# detailed router joined the clock pins of two of them by a via whose
+# centre missed the pin, then stopped with DRT-0206 (runs R19 to R21).
+# Each macro moves up by whole rows until its pins' centres are on M4
+# tracks, staying within its tile's height and clear of the macro below.
+set m4_pitch_rows 8
+foreach number [dict keys $tiles] {
+  set tile_box [[dict get $tiles $number] getBBox]
+  foreach group {high_ram low_ram} {
+    set inst [dict get [set $group] $number]
+    set moved 0
+    set status [$inst getPlacementStatus]
+    $inst setPlacementStatus PLACED
+    while {[dict keys [pin_track_offsets $inst M4]] ne {0}} {
+      if {$moved == $m4_pitch_rows} {
+        error "[$inst getName]: no row within $m4_pitch_rows puts its pins on M4 tracks"
+      }
+      lassign [$inst getLocation] x y
+      $inst setLocation $x [expr {$y + [dbu $row_height]}]
+      incr moved
+    }
+    $inst setPlacementStatus $status
+    if {[[$inst getBBox] yMax] > [$tile_box yMax]} {
+      error "[$inst getName] moved $moved rows up past its tile's top edge"
+    }
+    if {$moved > 0} {
+      puts [format "%s moved %d rows up to put its pins on M4 tracks" [$inst getName] $moved]
+    }
+  }
+  set high_box [[dict get $high_ram $number] getBBox]
+  set low_box  [[dict get $low_ram $number] getBBox]
+  if {$stacked && [microns [expr {[$low_box yMin] - [$high_box yMax]}]] < $macro_channel - $row_height} {
+    error "tile $number: the halo macros stand closer than the macro channel"
   }
 }
 
