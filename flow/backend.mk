@@ -119,7 +119,7 @@ $(P)/8_eco.odb: $(P)/8_eco.stamp
 
 # Hold buffers where swaps could not mend hold, with the changed nets or
 # every net routed again (eco_hold.tcl), on the swap ECO's parasitics
-$(P)/8_hold.stamp: $(P)/8_eco.odb flow/eco_hold.tcl $(COMMON) $(TOP_SETTINGS) $(TOP_VIEW_SETTINGS) $(TOP_ECO_SETTINGS) constraints/rfe_top.sdc FORCE
+$(P)/8_hold.stamp: $(P)/8_eco.odb flow/eco_hold.tcl flow/eco_size.tcl $(COMMON) $(TOP_SETTINGS) $(TOP_VIEW_SETTINGS) $(TOP_ECO_SETTINGS) constraints/rfe_top.sdc FORCE
 	$(content_stamp)
 $(P)/8_hold.odb: $(P)/8_hold.stamp
 	$(call run_logged,openroad,$(TOP_FINAL_ENV) RFE_IN=$(P)/8_eco.odb RFE_SPEF=$(P)/8_eco.spef RFE_ECO_SETTINGS=$(TOP_ECO_SETTINGS) RFE_OUT=$@ $(STAGE_TIME) $(OPENROAD) flow/eco_hold.tcl)
@@ -127,10 +127,17 @@ $(P)/8_hold.odb: $(P)/8_hold.stamp
 # The swap ECO once more, on the hold stage's routing: with the top
 # routed again in whole there, the first swaps were chosen on wires that
 # no longer stand. It passes the database through where timing is met.
-$(P)/8_post.stamp: $(P)/8_hold.odb flow/eco.tcl flow/eco_apply.tcl $(COMMON) $(TOP_SETTINGS) $(TOP_VIEW_SETTINGS) $(TOP_ECO_SETTINGS) constraints/rfe_top.sdc FORCE
+# Its setup round keeps 30 ps of hold slack at each swapped cell's output
+# (10 ps elsewhere): the round chooses every cell on its pre-swap slack,
+# so a chain of hold buffers swapped together can lose more than one
+# cell's reserve. In run E19, with 10 ps, five such buffers in a row took
+# an endpoint from at least +10 ps to -6.8 ps at FF, and the hold rounds
+# after it do not take back a cell swapped for setup.
+TOP_POST_HOLD_RESERVE := 30
+$(P)/8_post.stamp: $(P)/8_hold.odb flow/eco.tcl flow/eco_apply.tcl flow/backend.mk $(COMMON) $(TOP_SETTINGS) $(TOP_VIEW_SETTINGS) $(TOP_ECO_SETTINGS) constraints/rfe_top.sdc FORCE
 	$(content_stamp)
 $(P)/8_post.odb: $(P)/8_post.stamp
-	$(call run_logged,openroad,$(TOP_FINAL_ENV) RFE_IN=$(P)/8_hold.odb RFE_ECO_SETTINGS=$(TOP_ECO_SETTINGS) RFE_OUT=$@ $(STAGE_TIME) $(OPENROAD) flow/eco.tcl)
+	$(call run_logged,openroad,$(TOP_FINAL_ENV) RFE_IN=$(P)/8_hold.odb RFE_ECO_SETTINGS=$(TOP_ECO_SETTINGS) RFE_ECO_HOLD_RESERVE=$(TOP_POST_HOLD_RESERVE) RFE_OUT=$@ $(STAGE_TIME) $(OPENROAD) flow/eco.tcl)
 
 $(P)/9_final.stamp: $(P)/8_post.odb $(T)/9_final.gds flow/finish.tcl $(COMMON) $(TOP_SETTINGS) $(TOP_VIEW_SETTINGS) FORCE
 	$(content_stamp)

@@ -1,6 +1,9 @@
 # ======================================================================
-# eco_hold.tcl  Hold buffers on the routed database
+# eco_hold.tcl  Setup sizing and hold buffers on the routed database
 # ======================================================================
+# Where the level's ECO settings give a setup margin for sizing, the
+# buffers and inverters of the paths under it first take a larger drive
+# (eco_size.tcl); the resized cells are legalised with the new ones.
 # Reads the database of the threshold-swap ECO (eco.tcl) and the
 # parasitics that it extracted, and puts a buffer ahead of each endpoint
 # whose hold slack, at SS or FF, is still under the margin of the
@@ -97,6 +100,17 @@ proc slacks {} {
 }
 lassign [slacks] setup hold_ss hold_ff
 puts [format "Before: setup %.1f ps (SS), hold %.1f ps (SS), %.1f ps (FF)" $setup $hold_ss $hold_ff]
+
+# ----------------------------------------------------------------------
+# Setup sizing ahead of the hold buffers
+# ----------------------------------------------------------------------
+# Sets eco_size_resized, the cells that took a larger drive. The swap ECO
+# left run E18's routed top at -22.4 ps, on a path of SLVT buffers that
+# carries a tile's gate enable across the spine to the clock gate of
+# another band, where no swap is left.
+source flow/eco_size.tcl
+lassign [slacks] setup hold_ss hold_ff
+puts [format "After sizing: setup %.1f ps (SS), hold %.1f ps (SS), %.1f ps (FF)" $setup $hold_ss $hold_ff]
 
 # ----------------------------------------------------------------------
 # Endpoints under the margin, and their buffers
@@ -206,7 +220,7 @@ for {set round 1} {$round <= $max_per_endpoint} {incr round} {
 set still [llength [endpoints_under]]
 puts "Endpoints buffered: [dict size $buffered], buffers: $index, left: [dict size $left], still under the margins ($margin ps, $block_margin ps after a block): $still"
 
-if {$index == 0} {
+if {$index == 0 && [dict size $eco_size_resized] == 0} {
   global_route -end_incremental
   write_report [list eco_hold_buffers 0 eco_hold_left [dict size $left]]
   save_stage
@@ -551,7 +565,8 @@ puts [format "New cells placed apart: %d, %.2f um from their endpoints on averag
 # they stand, and the check says so
 set locked {}
 foreach inst [$block getInsts] {
-  if {[dict exists $before_insts [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+  if {[dict exists $before_insts [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"
+      && ![dict exists $eco_size_resized [$inst getName]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -576,6 +591,14 @@ puts "New cells moved by legalisation: $shifted"
 
 foreach id [dict keys $destroyed] {
   dict set touched [[odb::dbNet_getNet $block $id] getName] 1
+}
+# A resized cell may have moved in legalisation: its nets are routed again.
+foreach name [dict keys $eco_size_resized] {
+  foreach iterm [[$block findInst $name] getITerms] {
+    if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+      dict set touched [[$iterm getNet] getName] 1
+    }
+  }
 }
 dict for {net_name unused} $touched {
   set net [$block findNet $net_name]
@@ -636,7 +659,8 @@ if {[file exists $stem.drc.rpt]} {
   close $report
 }
 
-write_report [list eco_hold_buffers $index eco_hold_endpoints [dict size $buffered] \
+write_report [list eco_size_cells [dict size $eco_size_resized] \
+  eco_hold_buffers $index eco_hold_endpoints [dict size $buffered] \
   eco_hold_left [dict size $left] eco_hold_still_under $still \
   eco_hold_nets [dict size $touched] drc_violations $violations]
 save_stage

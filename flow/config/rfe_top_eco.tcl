@@ -40,3 +40,8 @@ set eco_buffer_reroute           all
 # under this margin (ps), on the top's timing on the tile's view. Flat
 # timing read such paths 7.3 to 7.8 ps lower (runs B13 and E13).
 set eco_block_hold_margin        10
+# Setup sizing in the hold buffer stage (eco_size.tcl): buffers and
+# inverters on paths under this setup margin at SS (ps) take one drive
+# up. The swap ECO left run E18 at -22.4 ps on a path whose cells were
+# all SLVT already; the routing stage's own margin is 10 ps.
+set eco_size_setup_margin        10
