@@ -173,6 +173,14 @@ C33  top    clock tree         7.3       0.0        -3.4       not run   not    
 R19  top    detailed route *   -36.2     n/a        -6.3       0         8740     n/a         `top_route_eleventh.rst`_
 R20  top    detailed route *   -36.2     n/a        -6.3       0         8734     n/a         `top_route_eleventh.rst`_
 R21  top    detailed route *   -36.2     n/a        -6.3       0         8740     n/a         `top_route_eleventh.rst`_
+P27  top    placement          0.4       0.0        10.8       not run   not      7905.7      `top_route_twelfth.rst`_
+C34  top    clock tree         -24.0     -35.9      -4.2       not run   not      n/a         `top_route_twelfth.rst`_
+R22  top    detailed route     -49.2     -1108.2    -7.5       0         0        n/a         `top_route_twelfth.rst`_
+E18  top    ECO                -22.4     -25.0      -4.4       n/a       n/a      n/a         `top_route_twelfth.rst`_
+H7   top    hold buffers       4.8       0.0        1.2        n/a       0        n/a         `top_route_twelfth.rst`_
+E19  top    ECO                4.8       0.0        -6.8       n/a       n/a      n/a         `top_route_twelfth.rst`_
+E20  top    ECO                4.8       0.0        1.2        n/a       n/a      n/a         `top_route_twelfth.rst`_
+S16  top    sign-off           4.8       n/a        0.2        0         0        9696.6      `top_route_twelfth.rst`_
 ===  =====  =================  ========  =========  =========  ========  =======  ==========  ============================
 
 Run R12 (marked \*) was ended by a machine stop in its detailed route,
@@ -213,7 +221,12 @@ change of commit ``e3c4588``. Runs R19 to R21 (marked \*) stopped with
 DRT-0206 after the detailed router's first pass, R20 and R21 being that
 pass started again from R19's saved global repair; their slack is after the
 stage's hold rounds at global route, and their DRC column is the
-router's count after that pass.
+router's count after that pass. Runs P27 to S16 follow in the same
+build folder on commits ``cc232cc`` and ``cc4b575`` (halo macro pins on
+tracks, setup sizing in the hold stage). Run R22's slack is as run E18
+read it on R22's own extraction before swapping, and run H7's as E19
+and E20 read it on H7's. Run E19's database was replaced by E20's, run
+again from H7 with the post stage's hold reserve; S16 is on E20.
 
 2. Cell counts
 ==============
@@ -290,6 +303,7 @@ the top, which have an asynchronous reset and no scan twin.
 .. _top_route_ninth.rst: top_route_ninth.rst
 .. _top_route_tenth.rst: top_route_tenth.rst
 .. _top_route_eleventh.rst: top_route_eleventh.rst
+.. _top_route_twelfth.rst: top_route_twelfth.rst
 
 4. Early sign-off
 =================

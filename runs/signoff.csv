@@ -23,16 +23,16 @@ rfe_top,bench_video_ns,466
 rfe_top,bench_video_start_ns,1914.2
 rfe_top,bench_workload_end_ns,3794.2
 rfe_top,bench_workload_start_ns,1914.2
-rfe_top,cell_area_um2,9663.93
-rfe_top,core_area_um2,173924
-rfe_top,die_area_um2,175986
-rfe_top,excepted_endpoints,1431
+rfe_top,cell_area_um2,9696.57
+rfe_top,core_area_um2,175520
+rfe_top,die_area_um2,177596
+rfe_top,excepted_endpoints,1471
 rfe_top,exceptions,13
-rfe_top,hold_slack_ns,0.002427
+rfe_top,hold_slack_ns,0.000156
 rfe_top,max_delays_ns,1
 rfe_top,period_ns,1
-rfe_top,power_mw,232.267
-rfe_top,setup_slack_ns,0.012942
-rfe_top,synth_cells,39069
-rfe_top,timed_endpoints,54255
-rfe_top,wire_length_um,1.1213e+06
+rfe_top,power_mw,233.578
+rfe_top,setup_slack_ns,0.004801
+rfe_top,synth_cells,38502
+rfe_top,timed_endpoints,54291
+rfe_top,wire_length_um,1.15852e+06

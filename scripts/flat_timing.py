@@ -19,9 +19,11 @@ MACRO_LIBS = [os.path.join(FLOW_HOME, "platforms/asap7/lib/NLDM", f"{name}.lib")
 # Corners and the checks judged in each
 SESSIONS = [("SS", ("setup", "hold")), ("FF", ("hold",))]
 
-# Nets that may stay without parasitics. Each level's SPEF annotates every
-# net that it routed, so only a few nets without wires are expected
-# (constant ties and unloaded outputs).
+# Nets with a load that may stay without parasitics. Each level's SPEF
+# annotates every net that it routed, so only a few loaded nets without
+# wires are expected (constant ties). A driver whose net has no load (an
+# unloaded buffer left by the clock tree or a repair) times nothing and
+# is counted apart: the tile of run B15 holds four, and E20's top five.
 UNANNOTATED_LIMIT = 16
 
 # The kit's Liberty puts timing groups on some output pins, which the
@@ -155,8 +157,21 @@ def main():
         unannotated = unannotated_nets(annotation)
         if unannotated is None:
             fail(f"annotation section at {corner} has no count of unannotated drivers")
-        if unannotated > UNANNOTATED_LIMIT:
-            fail(f"{unannotated} nets without parasitics at {corner}, limit {UNANNOTATED_LIMIT} (log {log})")
+        unresolved = [line for line in lines if line.startswith("unannotated_unresolved ")]
+        if unresolved:
+            fail(f"{len(unresolved)} unannotated drivers not found again at {corner}: {unresolved[0]} (log {log})")
+        loaded = figure(lines, "unannotated_loaded")
+        unloaded = figure(lines, "unannotated_unloaded")
+        if loaded is None or unloaded is None:
+            fail(f"unannotated drivers at {corner} not sorted by load (log {log})")
+        if loaded > UNANNOTATED_LIMIT:
+            fail(f"{loaded} nets without parasitics at {corner} that have loads, limit {UNANNOTATED_LIMIT} "
+                 f"({unloaded} unloaded ones apart) (log {log})")
+        # The report's list can run longer than its own count (452,388
+        # lines against 448,821 counted, with the tile's SPEF empty), but
+        # never shorter.
+        if loaded + unloaded < unannotated:
+            fail(f"unannotated drivers at {corner}: {loaded + unloaded} sorted by load of {unannotated} found (log {log})")
         if len([line for line in lines if re.search(r"slack \((MET|VIOLATED)\)$", line)]) != 3:
             fail(f"path reports missing at {corner} (log {log})")
         worst = section(lines, "worst setup")

@@ -54,8 +54,36 @@ read_sdc $::env(RFE_SDC)
 # Annotation
 # ----------------------------------------------------------------------
 puts "=== annotation"
-report_parasitic_annotation -report_unannotated
+set annotation [with_output_to_variable report {
+  report_parasitic_annotation -report_unannotated
+}]
+puts -nonewline $report
 puts "=== end annotation"
+# An unannotated driver whose net has no load (an unloaded buffer that
+# the tree or a repair left) times nothing; the others are counted.
+set loaded 0
+set unloaded 0
+foreach line [split $report "\n"] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Found *" $name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1} {
+    puts "unannotated_unresolved $name"
+    continue
+  }
+  set loads [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==input"]
+  set ports [get_ports -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+  if {[llength $loads] + [llength $ports] == 0} {
+    incr unloaded
+  } else {
+    incr loaded
+    puts "unannotated_loaded_pin $name"
+  }
+}
+puts "unannotated_loaded $loaded"
+puts "unannotated_unloaded $unloaded"
 
 # ----------------------------------------------------------------------
 # Worst slack

@@ -17,9 +17,9 @@ window network red, lanes purple, ring node cyan, pins on the east edge.
 
 ![Routed top](doc/images/top_routed.png)
 
-The routed top of run H6 with the swaps of run E17 (as signed off in
-run S15), drawn by `make picture-top`: the eight tiles in two columns,
-the spine between them. It holds the RTL before commit `e3c4588`.
+The routed top of run H7 with the swaps of run E20 (as signed off in
+run S16), drawn by `make picture-top`: the eight tiles in two columns,
+the spine between them.
 
 Commit `e3c4588` changed the ring node, so that a stopped tile's ring
 crossings finish while its clock is gated and the core copy of the ring
@@ -27,28 +27,32 @@ registers after a core reset comes only from a round that the ring
 domain started after it had seen the core leave reset (record
 `top_route_eleventh.rst`, sections 1 to 3). The tile has one output
 more, `ring_pending`. On that RTL the tile was laid out again from an
-empty build folder, and the top up to its clock tree.
+empty build folder (run B15), and the top from its floorplan on (runs
+P27 to E20, record `top_route_twelfth.rst`).
 
 The **tile is signed off** on the current RTL: its whole sign-off run
 ends in SIGNOFF PASS (run B15, 27 checks, setup +17.6 ps at SS, hold
 +2.5 ps at FF).
 
-The **top is not signed off** on the current RTL. It was placed (run
-P26) and its clock tree built (run C33) against B15's views, but its
-detailed route stops after the router's first pass with DRT-0206, a
-connectivity error on the clock nets of the two halo macros at the top
-of the spine (run R19, and runs R20 and R21 started again from the
-stage's saved global repair with two changes that did not help; record
-`top_route_eleventh.rst`, section 5). The top's last sign-off, run S15
-(SIGNOFF PASS, 29 checks, setup +12.9 ps at SS and hold +2.4 ps at FF,
-estimates on the paths to and from the halo macros), was made on commit
-`731833f`, on the RTL before `e3c4588`; the pending list names the top.
+The **top is signed off** on the current RTL: its whole sign-off run
+ends in SIGNOFF PASS (run S16, 29 checks, setup +4.8 ps at SS, hold
++0.2 ps at FF, estimates on the paths to and from the halo macros). Two
+flow changes made it route and close. The floorplan puts the halo
+macros' M4 pins on M4 tracks (commit `cc232cc`): the `u_low` macros'
+pins lay 12 nm off track, and the detailed router stopped with DRT-0206
+on two of their clock pins (runs R19 to R21). The hold buffer stage
+first sizes up the buffers and inverters of paths under 10 ps of setup
+(`flow/eco_size.tcl`), and the top's last swap round keeps 30 ps of
+hold reserve (commit `cc4b575`).
 
 The tile's figures below come from run B15 and the project's scripts
 on it, made on commit `e3c4588` from an empty build folder (sign-off
-with the configuration of commit `9cdc288`). The top's rows come from
-runs P25 to S15 on commit `731833f` unless they name a later run; they
-describe the top before the ring node change. runs/ records each run.
+with the configuration of commit `9cdc288`). The top's figures come
+from runs P27 to S16 and the project's scripts on them, made on commit
+`cc4b575` (flat timing with the script of the commit that brings this
+README); the top's synthesis and scan insertion, whose inputs did not
+change, are those made for run P26 after B15.
+runs/ records each run.
 
 ## Targets and results
 
@@ -64,27 +68,27 @@ describe the top before the ring node change. runs/ records each run.
 | Standby, enabled idle tile | at most 12% of full-load cell power | 3.53% (0.749 of 21.261 mW) | B15, `make power-tile` |
 | Skew within a tile | at most 80 ps | 51.2 ps at SS, 36.7 ps at FF (core_clk) | B15, `make tile-skew` |
 | Port registers' skew, tile | signoff's bound (50 ps) | 29.6 ps (SS) | B15 |
-| Top layout on the current RTL | routed, signed off | **open**: placement +10.4 ps (P26), clock tree +7.3 ps at SS and hold -3.4 ps at FF before the routing stage's repair (C33); detailed route stopped by DRT-0206 after the router's first pass (R19), and again when started from the saved global repair with two drivers moved (R20) and with guides over the two clock pins (R21) | P26, C33, R19 to R21 |
-| Top routed | routed, GDS | **1 router violation** (M2 spacing, a gate copy's clock net to VSS, as in R13, R16 and H4), no global-route overflow, GDS written by `make top-final`; the sign-off's routing check reads 0 violations and its DRC passes on the 355 of 1,775 windows that it samples | R18, H6, E17, S15 |
-| Top timing, sign-off, func (estimate) | setup and hold met | setup +12.9 ps (SS, the input port path `s_axis_tdata[235]` into the splitter), hold +2.4 ps (FF, a scan input: tile 3's `slice_data[8]` into `slice_data[17]`'s SI; +1.9 ps in S14, -5.8 ps in S12) | S15 |
-| Top timing, sign-off, shift (estimate) | setup and hold met | setup met (+818 ps at SS); hold +2.4 ps at FF (+1.9 ps in S14) | S15 |
-| Top clock slew at TT | at most 60 ps | 47.7 ps, at one of tile 3's output stream registers (48.1 ps in S14) | S15 |
-| Port registers' skew, top | signoff's bound (50 ps) | 37.4 ps at SS, `u_splitter.head[90]` | S15 |
-| Top slew | at most 320 ps | no pin over (electrical passes; 281 ps at SS at worst) | S15 |
-| Top LVS, DRC, equivalence, IR drop (IR drop an estimate) | clean, IR drop at most 2.0% | LVS, DRC (355 of 1,775 sampled windows) and equivalence pass; IR drop 1.835% (VSS), 1.799% (VDD), with the tiles' power | S15 |
-| Skew, top registers | at most 100 ps | 76.3 ps (core_clk), 44.9 ps (ring_clk) at SS; 65.0 and 10.4 ps at FF (133.4 and 128.9 ps at SS in S9) | E17, `make top-skew` |
-| Skew across levels | at most 100 ps | 92.8 ps (core_clk, SS), 75.8 ps (FF); ring_clk 48.9 ps (SS), 17.6 ps (FF) | E17, B14, `make top-skew` |
-| Flat timing, both netlists and SPEFs (estimate) | setup and hold met | setup +1.0 ps (SS, between registers; the top's port paths +11.1 ps against the top's own reference, -2.2 ps as the flat session sets it), hold +2.4 ps (FF; +5.6 ps across a tile's edge, -2.2 ps in E13, -13.3 ps in E10) | E17, B14, `make flat-timing` |
+| Top layout on the current RTL | routed, signed off | routed clean (0 router violations in R22 and H7), SIGNOFF PASS (S16); placement +0.4 ps (P27), clock tree -24.0 ps at SS before the routing stage's repair (C34) | P27, C34, R22, H7, E20, S16 |
+| Top routed | routed, GDS | **0 router violations** (R22 and H7, each detailed route to 0 in seven iterations), no global-route overflow, GDS written by `make top-final`; the sign-off's routing check reads 0 violations and its DRC passes on the 360 of 1,800 windows that it samples | R22, H7, E20, S16 |
+| Top timing, sign-off, func (estimate) | setup and hold met | setup +4.8 ps (SS, tile 4's gate enable register into the band 2 copy of a clock gate, `_59430__b2r`), hold +0.2 ps (FF, the input port path `s_axis_tdata[37]` into `u_splitter.spare[73]`; +12.8 ps at SS) | S16 |
+| Top timing, sign-off, shift (estimate) | setup and hold met | setup +571 ps at SS (tile 3's `ring_pending` into its synchronizer's first stage, a max-delay path); hold +0.2 ps at FF | S16 |
+| Top clock slew at TT | at most 60 ps | 43.4 ps, at one of tile 5's output stream registers | S16 |
+| Port registers' skew, top | signoff's bound (50 ps) | 25.7 ps at SS, `u_splitter.head[277]` | S16 |
+| Top slew | at most 320 ps | no pin over (electrical passes; 255 ps at SS at worst) | S16 |
+| Top LVS, DRC, equivalence, IR drop (IR drop an estimate) | clean, IR drop at most 2.0% | LVS, DRC (360 of 1,800 sampled windows) and equivalence pass; IR drop 1.792% (VDD), 1.761% (VSS), with the tiles' power | S16 |
+| Skew, top registers | at most 100 ps | 62.2 ps (core_clk), 24.9 ps (ring_clk) at SS; 50.4 and 14.7 ps at FF | E20, `make top-skew` |
+| Skew across levels | at most 100 ps | 76.8 ps (core_clk, SS), 54.1 ps (FF); ring_clk 53.2 ps (SS), 31.8 ps (FF) | E20, B15, `make top-skew` |
+| Flat timing, both netlists and SPEFs (estimate) | setup and hold met | setup +4.8 ps (SS, between registers; the top's port paths +14.9 ps against the top's own reference, -5.7 ps as the flat session sets it), hold +1.5 ps (FF, an input port path against the top's own reference, +11.0 ps as read; +2.4 ps between registers, +5.3 ps across a tile's edge) | E20, B15, `make flat-timing` |
 | Tile cells | about 27,000 (ceiling 54,000) | **50,176** after synthesis, 46,127 in the sign-off's count | B15 |
-| Top's own cells | about 13,000 (ceiling 39,000 in the sign-off's count) | 36,872, buffers and ties aside (39,559 in S7) | S15 |
-| SLVT share | at most 32% | 8.89% of 515,186 cells (top 9.76%, tile 8.76%) | E17, B14, `make slvt-share` |
-| Scan shift, final netlists with the chain order files | every chain shifts | tile: 9 chains pass (2,174 cycles), a cut chain fails; top: 84 chains pass on the top before the ring node change | B15, E17, `make scan-sim-tile`, `scan-sim-top` |
+| Top's own cells | about 13,000 (ceiling 39,000 in the sign-off's count) | 35,554, buffers and ties aside (38,502 after synthesis) | S16 |
+| SLVT share | at most 32% | 8.40% of 515,405 cells (top 6.95%, tile 8.62%) | E20, B15, `make slvt-share` |
+| Scan shift, final netlists with the chain order files | every chain shifts | tile: 9 chains pass (2,174 cycles), a cut chain fails; top: 84 chains pass (2,174 cycles) | B15, E20, `make scan-sim-tile`, `scan-sim-top` |
 | Coverage | 90% of lines and branches | tile 96.86% / 96.11%, top 97.19% / 96.59% | B15, top function run on `e3c4588` |
 | Mutants, tile | 26 of 30, 14 of 20 | 26 of 30, 16 of 20; the same 8 survivors as V10 (one of them now in the capture condition without its flush term), analysed, none reachable by a port test | B15, V10 |
 | Mutants, top | 26 of 30, 14 of 20 | 29 of 30, 17 of 20; the same 4 survivors as S7, analysed, none reachable by a port test | top function run on `e3c4588`, V12 |
-| Full load, top and 8 tiles at TT, standard cells without the halo macros | | 215.6 mW (top's own cells 46.1 mW, one tile 21.19 mW) | E17, B14, `make power-top` |
-| 4K video on two tiles | at most 18% of full-load cell power | 13.85% (29.87 of 215.62 mW) | E17, B14, `make power-top` |
-| IR sum of both levels (estimate) | at most 2.4% at peak load | 2.176% (tile 0.341% + top 1.835%, VSS) | B14, S15, `make ir-sum` |
+| Full load, top and 8 tiles at TT, standard cells without the halo macros | | 216.3 mW (top's own cells 46.2 mW, one tile 21.26 mW); sign-off's own workload run 233.6 mW | E20, B15, `make power-top`; S16 |
+| 4K video on two tiles | at most 18% of full-load cell power | 13.81% (29.88 of 216.34 mW) | E20, B15, `make power-top` |
+| IR sum of both levels (estimate) | at most 2.4% at peak load | 2.145% (tile 0.353% + top 1.792%) | B15, S16, `make ir-sum` |
 
 Rows marked (estimate) rest on models of the halo macros. The kit's
 Liberty of `fakeram_256x128` and `fakeram7_256x32` is their only timing
@@ -119,8 +123,27 @@ section 2), so they rest on neither.
 - A stopped tile's ring crossings and the core copy after overlapping
   resets (commit `e3c4588`, record `top_route_eleventh.rst`): the six
   cases of the top bench's crossings run fail on the RTL before the
-  change and pass on it, and the tile is signed off on it; the top is
-  not yet (open items).
+  change and pass on it, and both levels are signed off on it (B15,
+  S16).
+- The top's detailed route on the ring node change (record
+  `top_route_twelfth.rst`): every signal pin of the `u_low` halo macros
+  lay 12 nm off the M4 tracks, and the router stopped with DRT-0206 on
+  two of their clock pins (R19 to R21). The floorplan moves each halo
+  macro up by whole rows until its M4 pins are on tracks
+  (`flow/macro_tracks.tcl`, which read 12 nm for all 267 pins of each
+  `u_low` macro on the old floorplan); the route R22 then printed no
+  DRT-0419 and ended with 0 violations.
+- Setup after the top's swap ECO (-22.4 ps in E18, on a path whose cells
+  were all SLVT): the hold buffer stage first tries each buffer and
+  inverter of the paths under 10 ps one drive up, keeps a change that
+  gains at the endpoint without breaking hold behind it, and legalises
+  the resized cells with its buffers before routing the top again
+  (`flow/eco_size.tcl`; 11 cells in H7, setup +4.8 ps routed). The
+  top's last swap round keeps 30 ps of hold reserve, since its setup
+  round judged a chain of hold buffers on their slack before any of them
+  changed and took hold at FF to -6.8 ps (E19; +1.2 ps in E20).
+- The top's scan shift on its final netlist with the chain order file:
+  84 chains pass (run E20, `make scan-sim-top`).
 - The top's own clock distribution (`flow/top_clock_tree.tcl`,
   `flow/top_clock_balance.tcl`): a trunk and H-trees over the spine's
   bands and the tile rows, each clock gate copied by band, roots padded so
@@ -159,9 +182,9 @@ section 2), so they rest on neither.
   (runs V11 and V12, record `top_mutant_tests.rst`).
 - Power at TT on the final netlists with extracted parasitics: tile
   standby 3.51% of full load (run B13), 4K video on two tiles 13.85% of
-  full load (runs E9, E10, E13 and E17). The IR sum of both levels is
-  2.176% against 2.4% (`make ir-sum` on runs B13 and S14, and on B14 and
-  S15), an estimate (note under the targets).
+  full load (runs E9 to E17; 13.81% in E20). The IR sum of both levels
+  is 2.145% against 2.4% (`make ir-sum` on runs B15 and S16; 2.176% on
+  B14 and S15), an estimate (note under the targets).
 - RTL freeze at `34825f1`, declared here and in the specification,
   section 11. Coverage runs in CI. The later RTL changes each stand in a
   run record with the report line that asked for them; the last is the
@@ -190,13 +213,14 @@ section 2), so they rest on neither.
   parasitics, each on free sites of its own two sites clear of every
   other cell and inside its register's fence, then routes the whole top
   again, and the swap ECO runs once more (runs H6 and E17, record
-  `top_route_tenth.rst`). Sign-off reads hold +2.4 ps and setup
-  +12.9 ps (S15), estimates on the macros' paths. Routing only the
+  `top_route_tenth.rst`). Sign-off read hold +2.4 ps and setup
+  +12.9 ps in S15, and reads +0.2 ps and +4.8 ps in S16 after runs H7
+  and E20, estimates on the macros' paths. Routing only the
   changed nets again stopped twice with DRT-1231 on a pin that the ECO
   had not touched (runs H2 and H3).
 - Flat timing of both netlists with each level's SPEF (`make
-  flat-timing` on runs B14 and E17) meets hold (+2.4 ps at FF) and setup
-  (+1.0 ps at SS), estimates on the macros' paths. It had missed hold by
+  flat-timing` on runs B15 and E20) meets hold (+1.5 ps at FF) and setup
+  (+4.8 ps at SS between registers), estimates on the macros' paths. It had missed hold by
   2.2 ps at FF on five tile output paths into the registers beside them
   (runs B13 and E13), which the top's timing read up to about 8 ps
   higher: the tile's Liberty view
@@ -220,28 +244,31 @@ section 2), so they rest on neither.
 
 ## Open items
 
-- The top is not laid out or signed off on the current RTL. Its
-  routing stage (run R19, 4,953 s on eight threads, 31.5 GB) stops with
-  DRT-0206 after the detailed router's first pass (8,740 violations), on
-  `ctree_macro_8_o` and `ctree_macro_10_o`, the clock nets of the halo
-  macros `u_low` of tiles 3 and 4: each net ends in a V4 via whose
-  centre lies 12 nm outside the macro's 24 nm M4 clock pin, and the
-  router's check does not count it as joined. Starting the detailed
-  route again from the stage's saved global repair
-  (`RFE_ROUTE_RESUME=1`) with the two drivers moved four rows down (run
-  R20) routed one of the two, and with M4 guides over every gcell of the
-  two pins (run R21) changed nothing. The route stage keeps its hook
-  ahead of detailed routing (`route_before_detailed`) and the restart;
-  the top's settings name no script. The pending list names the top,
-  and its hold stage, swap ECOs, final stage, sign-off, flat timing,
-  skew, SLVT share, scan shift, GDS cover, power, IR sum and hand-off
-  views wait for a route (record `top_route_eleventh.rst`, section 6).
+- The top's hold at FF stands at +0.2 ps in sign-off (S16), on the
+  input port path `s_axis_tdata[37]` into `u_splitter.spare[73]`, and
+  at +1.5 ps on the same path in flat timing. Flat timing reads the
+  input port paths into the splitter at -5.7 ps of setup as its own
+  session sets their reference; against the top's own reference, as
+  sign-off takes it, they stand at +14.9 ps.
+- The swap ECO (`flow/eco.tcl`) chooses all the cells of a setup round
+  on their slack before any swap, so swaps along one path can together
+  spend more hold than each cell's reserve. The top's last round covers
+  it with a 30 ps reserve; the script itself is unchanged, since the
+  tile's flow shares it and a change would rebuild the signed-off tile
+  and the top after it.
+- Flat timing counts apart the unannotated drivers whose nets have no
+  load: 37 in E20 with B15 (four unloaded repair buffers in each tile,
+  five unloaded clock buffers at the top), none with a load.
+- The top's grid stage prints one PDN-0110 (no via between M5 and M6 on
+  a 2 nm sliver of VDD at the west macro column's edge, between tile
+  3's two macros); sign-off's grid and IR checks pass.
 - The tile's stand-alone SDCs agree with the project's SDC on run B15
   (four checks, 1,949 figures in func and 1,269 in shift, 0.000 ps
   apart). The top's hand-off rules (`make top-views`, `handoff-sdc-top`)
-  were run only on copies of the placed and clock-tree databases, where
-  the stand-alone SDCs agreed to 0.000 ps as well; `make handoff` has
-  not passed, since the top has no routed database on the current RTL. The written SDCs carry no comments, so the
+  were first run on copies of the placed and clock-tree databases, where
+  the stand-alone SDCs agreed to 0.000 ps as well; `make handoff` on the
+  routed top of run E20 had not finished at this commit. The written
+  SDCs carry no comments, so the
   timing exceptions' reasons stand only in `constraints/*.sdc`, and they
   were read back only in OpenROAD.
 - A second core reset that begins within about three ring cycles of the
@@ -259,13 +286,11 @@ section 2), so they rest on neither.
   met; the top's own hold figures on those pins stay optimistic by that
   much. A view with early tables of its own, read by the top for early
   paths, would close the gap at its source; it was not made.
-- The top's routing stage takes 4,566 s on eight threads (R18; R16 took
-  10,813 s on an earlier machine), with no global-route overflow, and
-  the hold stage, which routes the whole top again, 2,702 s on 14
-  threads (H6; H4 took 7,983 s on the earlier machine). Both detailed
-  routes end at the one M2 spacing violation between a gate copy's clock
-  net and VSS that stands at the same place as in run R13, and run on
-  with it to the router's last iteration.
+- The top's routing stage takes 6,865 s on eight threads (R22; R18
+  took 4,566 s), with no global-route overflow, and the hold stage,
+  which routes the whole top again, 3,512 s on 14 threads (H7; H6 took
+  2,702 s). Both detailed routes ended at 0 violations in seven
+  iterations; the one M2 spacing violation of R13 to H6 did not recur.
 - The swap ECO prints setup figures some 1,570 ps low between its
   rounds after certain swaps (runs E10, E14, E17), from the timing kept
   in the session; its final figures are computed again in whole and
@@ -279,8 +304,9 @@ section 2), so they rest on neither.
   (specification, section 6.2).
 - CI passed 16 of 16 steps on a fresh clone of `19c5439` (`bash
   .ci/run` with an empty HOME, on eight cores at the lowest priority),
-  and on `9cdc288` before it. The commits after `19c5439` change the
-  documents, the run records and the tile picture only.
+  and on `9cdc288` before it. It has not yet been run on the commits of
+  the top's route (`cc232cc`, `cc4b575`) and the flat timing script's
+  change that this README comes with.
 
 ## Layout of the repository
 
