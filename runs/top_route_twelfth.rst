@@ -200,6 +200,12 @@ Script                 Result
                        13.81% against 18%.
 ``ir-sum``             2.145% (tile 0.353% + top 1.792%), limit 2.4%.
 ``picture-top``        ``doc/images/top_routed.png`` drawn again.
+``handoff``            passes on E20 and B15: the top's LEF and Liberty per
+                       corner (one session a corner), both levels' databases,
+                       GDS, netlists, SPEFs and the tile's pin order, and the
+                       stand-alone SDCs of each level, mode and corner, which
+                       agree with the project's SDC to 0.000 ps (top: 8,805
+                       figures in func, 4,789 in shift; tile: 1,949 and 1,269).
 =====================  ==========================================================
 
 6. Open

@@ -265,10 +265,11 @@ section 2), so they rest on neither.
 - The tile's stand-alone SDCs agree with the project's SDC on run B15
   (four checks, 1,949 figures in func and 1,269 in shift, 0.000 ps
   apart). The top's hand-off rules (`make top-views`, `handoff-sdc-top`)
-  were first run on copies of the placed and clock-tree databases, where
-  the stand-alone SDCs agreed to 0.000 ps as well; `make handoff` on the
-  routed top of run E20 had not finished at this commit. The written
-  SDCs carry no comments, so the
+  were first run on copies of the placed and clock-tree databases; on
+  the routed top of run E20, `make handoff` passes, with the top's LEF
+  and Liberty per corner and stand-alone SDCs that agree with the
+  project's to 0.000 ps (8,805 figures in func and 4,789 in shift, at SS
+  and FF alike). The written SDCs carry no comments, so the
   timing exceptions' reasons stand only in `constraints/*.sdc`, and they
   were read back only in OpenROAD.
 - A second core reset that begins within about three ring cycles of the
