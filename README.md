@@ -303,11 +303,11 @@ section 2), so they rest on neither.
 - The top workload is run at 600 bits a block on 32-block stripes. At
   exactly 640 bits the link itself needs 20.04 cycles a received block
   (specification, section 6.2).
-- CI passed 16 of 16 steps on a fresh clone of `19c5439` (`bash
-  .ci/run` with an empty HOME, on eight cores at the lowest priority),
-  and on `9cdc288` before it. It has not yet been run on the commits of
-  the top's route (`cc232cc`, `cc4b575`) and the flat timing script's
-  change that this README comes with.
+- CI passed 16 of 16 steps on a fresh clone of `b1ca3d3` (`bash
+  .ci/run` with an empty HOME, on eight cores at the lowest priority,
+  2,673 s), which holds the top's route changes and the flat timing
+  script's change. The commits after `b1ca3d3` change the README and
+  the run records only.
 
 ## Layout of the repository
 
